@@ -1,0 +1,302 @@
+Pirapora-LDL block plan
+=======================
+
+Pirapora-LDL factors a sparse symmetric matrix H into L D L^T, where L is
+unit lower triangular and D is diagonal. H is made of 6x6 pose blocks and 3x3
+landmark blocks, with 6x3 and 3x6 blocks between them. The block is one flat
+level, ``ldl``, on ASAP7 with seven SRAM macros. It runs at 933 MHz on
+``clk_core`` and is configured over AXI4-Lite on ``clk_cfg``. Timing is flat
+because there is only one level.
+
+This document is the specification. What is seen at the ports and registers
+is given in more detail in the interface notes (doc/interface.rst).
+
+Normal operation
+----------------
+
+A job is one matrix, sent on the ingress stream as a start beat followed by
+one packet per supernode (block column) in elimination order. You write the
+job registers over AXI4-Lite and set START. The block then accepts the
+stream, factors each supernode and sends one egress packet per supernode,
+holding the column's L and D. When the last packet has been sent, DONE is set
+in STATUS and, if enabled, ``irq`` is asserted.
+
+The host does the symbolic analysis. Each column header lists the block rows
+of the column, struct(j), and the host must list every row that has an
+original block or receives an update (fill-in). A listed block that has no
+original values is sent as zeros.
+
+For supernode j of width w (3 or 6) the engine performs these steps in order.
+
+1. Copy. The column header, structure words and blocks are read from the
+   staging SRAM. The structure words go to the index SRAM one word a cycle.
+   Every block is written into a newly allocated factor-store slot.
+2. Diagonal initialization. The diagonal block gets its accumulated target
+   (see below) added: v = fma(a, 1.0, t) for every entry, where a is the
+   original value and t is the target value, or -0.0 when the diagonal block
+   has no target.
+3. Pivot. The pivot unit loads the lower triangle and factors it into
+   L_jj, D_j and 1/D_j, using lane 0 for its multiply-adds.
+4. Solve. Each off-diagonal block i is initialized the same way and solved,
+   giving U_ij = L_ij D_j and L_ij.
+5. Update. The index unit walks the pairs (i, k) of struct(j), k in ascending
+   order outside and i >= k in ascending order inside, and the lanes update
+   each target T_ik -= U_ij L_kj^T. A target that does not exist yet is
+   created at +0.0 by its first update.
+6. Egress. The column's packet (diagonal block with D on its diagonal, then
+   each L_ij) is streamed, and the slots are freed.
+
+Supernode j+1 starts its copy once every lane result of supernode j has been
+written to the factor store. Egress of supernode j runs while later
+supernodes are processed.
+
+Arithmetic
+----------
+
+Every value is IEEE binary32. The multiply-add fma(a, b, c) computes a*b+c
+exactly and rounds once, to nearest even. Subnormal inputs are taken as zero
+of the same sign, and a result whose rounded magnitude is below 2^-126 is
+returned as zero of the result's sign. A NaN result is 0x7FC00000. Infinite
+operands follow IEEE 754 (inf*0 and inf-inf give NaN). A plain product is
+fma(a, b, -0.0). Negation flips the sign bit.
+
+The reciprocal is faithfully rounded (the result is one of the two binary32
+values next to the exact quotient). It is defined bit for bit by the
+reference model: a piecewise-linear seed from a table of 64 intervals and one
+Newton-Raphson step in fixed point (model/ldl_recip.py). It is only applied
+to pivots that pass the pivot checks.
+
+Summation order
+---------------
+
+The reference model (model/ldl_model.py) fixes the order of every
+operation, so results do not depend on stream timing. For entry (r, s) of a
+block:
+
+======================  =====================================================
+Step                    Operation
+======================  =====================================================
+target update m         t = fma(-u[r][m], l[s][m], t), m = 0 .. w_j-1, for
+                        each supernode j in stream order; t starts at +0.0
+initialization          v = fma(a, 1.0, t), t = -0.0 when no target exists
+pivot column c          d_c = v[c][c]; rd_c = recip(d_c);
+                        L[r][c] = fma(v[r][c], rd_c, -0.0) for r > c;
+                        v[r][s] = fma(-v[r][c], L[s][c], v[r][s]) for
+                        r >= s > c
+solve column c          U[r][c] = v[r][c]; L[r][c] = fma(U[r][c], rd_c, -0.0);
+                        v[r][s] = fma(-U[r][c], Ljj[s][c], v[r][s]) for s > c
+======================  =====================================================
+
+Each entry is updated in increasing c (or m). A diagonal target is computed
+in full, both triangles, and only its lower triangle is used.
+
+Pivot checks and error codes
+----------------------------
+
+A job stops with an error code in STATUS. The codes are:
+
+====  ==================  ====================================================
+Code  Name                Cause
+====  ==================  ====================================================
+0     NONE                no error
+1     PIVOT_ZERO          a pivot is zero (after flushing)
+2     PIVOT_NONFINITE     a pivot is infinite or NaN
+3     PIVOT_HUGE          a pivot's magnitude is 2^126 or more, so its
+                          reciprocal would be flushed
+4     STRUCT              a header does not match the structure: wrong code,
+                          a column index that is not the packet's position,
+                          width or size not 3 or 6, a row not above the
+                          column, rows not ascending, a block header that
+                          differs from its structure word, a packet whose
+                          tlast is not on its last beat, or a target left
+                          over for a column that did not list its row
+5     LIVE_OVERFLOW       a slot is needed, none is free, and none is waiting
+                          for release
+6     STAGE_OVERFLOW      a supernode is longer than 256 staged beats
+7     ABORTED             ABORT was written
+====  ==================  ====================================================
+
+START is refused with SLVERR, and START_ERR is set in STATUS (see the
+interface notes), if the core is in reset, a job is running, JOB_COLS is
+zero, JOB_LIVE is over 85, JOB_STAGE is over 256, or JOB_TAG equals the tag
+of a job that was stopped by an error, ABORT or core reset.
+
+Live set and job limits
+-----------------------
+
+The factor store holds 85 slots. A slot holds one block of up to 6x6 values.
+A supernode j with n off-diagonal blocks holds 2n+1 slots while it is
+current: its diagonal slot, one slot for each original block (which later
+holds U_ij) and one for each L_ij. Targets hold one slot each from their first
+update until their own column is initialized. The U slots are freed when the
+supernode's updates are done; the diagonal and L slots when, in addition,
+the supernode's egress packet has been sent. When no slot is free and some
+are waiting for release, allocation stalls. JOB_LIVE is the host's bound on
+the live set (the model's live_slots), and START refuses a bound over 85.
+
+A supernode's staged size is 1 + ceil(n/2) + sum over its blocks of
+(1 + cols x ceil(rows/2)) beats, at most 256 (JOB_STAGE). This allows at most
+n = 12 pose blocks below a pose diagonal. A job has at most 256 block columns,
+and a supernode at most 12 off-diagonal blocks.
+
+Largest shapes that fit:
+
+- 11 fully connected poses (the first column holds 1 + 2x10 + 55 = 76 slots).
+- 10 poses and 60 landmarks, each landmark seen by 3 poses, with the
+  landmarks eliminated first (at most 63 slots).
+
+Units and pipelines
+-------------------
+
+============  ================  ==============================================
+Unit          Module            Contents
+============  ================  ==============================================
+FMA lanes     ldl_fma           binary32 fused multiply-add (radix-4 Booth,
+                                counter tree, 4 stages), two accumulator sets
+Pivot         ldl_pivot,        6x6 register file with three read ports and
+              ldl_recip         one write port, reciprocal, column sequencer
+Index         ldl_index         slot allocator and release, target map,
+                                structure walk
+Bank          ldl_bank          factor bank ports, read registers, column
+                                and entry streams to the lanes
+Control       ldl_ctrl          job sequencer, copy, frames, update schedule
+Ingress       ldl_ingress       stream parser, staging ping-pong
+Egress        ldl_egress        packet builder
+CSRs          ldl_csr           AXI4-Lite slave, job and status registers
+Descriptors   ldl_desc_pipe     two register stages, 289 bits
+Wrappers      ldl_sram_*,       SRAM macros, ICG cells, reset synchronizers
+              ldl_clock_gate,
+              ldl_reset_sync
+============  ================  ==============================================
+
+FMA lane
+~~~~~~~~
+
+Operands presented at a lane's ports in cycle t are captured into its
+operand registers, computed in four stages (Booth recoding, partial products
+and counter tree with the exponent difference and alignment; 3:2 merge and
+carry-propagate add with leading-zero anticipation; normalization; rounding
+and packing) and the result is valid at the ports in cycle t+5. The x or z
+operand can be taken from the lane's accumulator, written at the end of cycle
+t+4, so an entry can be issued again from cycle t+5 on.
+
+Each lane owns a fixed set of entries of the 6x6 frame. Entry e = 6s + r
+(column-major) belongs to lane e mod LANES, at index e div LANES of that
+lane's accumulator set, so each lane holds 36/LANES entries (12 at three
+lanes). A frame issues every entry of its block once per phase, lanes side by
+side, so an entry is reissued every 36/LANES cycles, never sooner than 9.
+Entries outside the block's rows and columns are not issued. Small blocks
+therefore take a full phase, and a 6x6 update takes 6 phases of 36/LANES
+cycles: 72 cycles at three lanes. The second accumulator set takes the next
+frame while the first one's results are still being written.
+
+Pivot loop
+~~~~~~~~~~
+
+The loop is counted from the cycle in which d_c is written into the register
+file to the cycle in which L_c+1,c is written back. d_c is forwarded from the
+write port into the reciprocal's input register, the reciprocal takes five
+stages, and the scaling multiply takes the lane's five cycles. The loop is at
+most 13 cycles, and the bench asserts it.
+
+Memories
+--------
+
+========================  ================  ==================================
+Instance                  Macro             Use
+========================  ================  ==================================
+u_stage0, u_stage1        fakeram_256x64    staging ping-pong, one beat a word
+u_index                   fakeram7_256x32   structure words of the current
+                                            and the previous supernode
+u_bank0 .. u_bank3        fakeram_256x128   factor store, 85 slots
+========================  ================  ==================================
+
+Every macro is single-port with no write mask, so every write is a whole
+word. The wrappers register the read data next to the macro, so read data is
+valid two cycles after the request, and they hold the enables off while
+``scan_en`` is high.
+
+Slot n occupies addresses 3n to 3n+2 of all four banks, so it is read as
+three wide rows of 512 bits. A block is stored column-major with each column
+padded to 8 values. Value (r, s) is at address 3n + s/2 of bank
+2(s mod 2) + r/4, in bits 32(r mod 4) + 31 down to 32(r mod 4). A wide row
+therefore holds two whole columns. In the diagonal slot, column s holds
+L_jj[r][s] for r > s, D_s at row s, 1/D_s at row 6 and zero elsewhere, so D
+and 1/D are written once, with their column.
+
+Clocks and resets
+-----------------
+
+=========  ========  =========================================  ==============
+Clock      Period    Source                                     Domain
+=========  ========  =========================================  ==============
+clk_core   1.072 ns  port, south edge                           all but CSRs
+clk_cfg    2.144 ns  port, south edge, divided from clk_core     AXI4-Lite,
+                     at the chip's clock controller              CSRs, irq
+=========  ========  =========================================  ==============
+
+Both clocks rise together on every other rising edge of ``clk_core`` and are
+timed as one synchronous pair. The core takes every command from the CSRs by
+edge detection, and holds every event for the CSRs for exactly two core
+cycles, so ``clk_cfg`` samples it once.
+
+Each reset passes through two plain flip-flops on its own clock, which both
+assert and release it synchronously (ldl_reset_sync). The synchronized reset
+gates the domain's handshake outputs, resets its control state and is what
+the other domain sees, so no flop samples a reset that changes within a
+cycle. These flops stay out of the scan chains.
+
+===========  =================  =============================================
+Reset        Minimum length     Effect
+===========  =================  =============================================
+rst_core_n   4 clk_core cycles  Core in reset after 2 cycles: the job and the
+                                descriptor pipe are cleared, s_axis_tready,
+                                m_axis_tvalid and desc_out_valid are low. The
+                                CSRs show CORE_RESET, refuse START and job
+                                register writes with SLVERR, and a running
+                                job is marked stopped with its tag.
+rst_cfg_n    4 clk_cfg cycles   CSRs, irq and the AXI4-Lite handshakes reset.
+                                The core sees no command; a running job
+                                continues and its DONE is lost.
+both         4 clk_cfg cycles   Both of the above.
+===========  =================  =============================================
+
+After a core reset, the egress sends one status beat with code RESET before
+its next packet header. The ingress keeps ``s_axis_tready`` low until the
+next START is accepted.
+
+Modes
+-----
+
+``func`` runs the clocks above. ``shift`` runs both clock ports at 100 MHz
+with ``scan_en`` high and both resets held high. Capture uses the functional
+clocks. Eight scan chains of SDFH flops are stitched after placement: chain 7
+holds the ``clk_cfg`` flops and chains 0 to 6 the ``clk_core`` flops. No chain
+ends on a synchronizer stage. Clock gates are ICG cells with their test
+enable on ``scan_en``.
+
+Vt plan
+-------
+
+Flops, clock buffers, hold buffers and the units off the critical list
+(index, control, ingress, egress, CSRs, descriptor pipe) are RVT. Synthesis
+may use LVT in the lanes, the pivot and the bank interface. SLVT is used only
+where repair of the critical paths (FMA multiply, alignment and
+normalization, bank read and bank mux) needs it, and a recovery pass swaps
+cells back where slack allows. The limits are SLVT at most 28% and RVT at
+least 30% of the cells, fill, decap and taps aside.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long side east-west, sized for
+54% utilization with the macros counted. The factor banks stand as a wall
+flush with the north edge, in two mirrored pairs, each pair facing a 20 um
+channel for its bank interface registers. The lanes and the pivot take the
+south strip under the wall. The staging SRAMs stand flush with the north edge
+west of the wall, under the ingress pins, and the egress takes the region
+east of the wall under the egress pins. The index SRAM and the control sit in
+the west region, and the CSRs in the south-west corner by the AXI4-Lite pins.
+The descriptor bus enters on the west edge in a band centred on the die's
+mid-height, leaves at the same positions on the east edge, and is routed on
+M6. The sizes derived from the first synthesis are in runs/.
