@@ -1,0 +1,38 @@
+// Single-port SRAM wrapper, 256 x 64
+
+module ldl_sram_256x64 (
+    input  logic        clk,
+    input  logic        scan_en,
+    input  logic        req,
+    input  logic        we,
+    input  logic [7:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata
+);
+
+    logic [63:0] macro_rdata;
+    logic ce;
+    logic write_enable;
+    logic read_pending;
+
+    // Hold the macro off during scan shift
+    assign ce = req & ~scan_en;
+    assign write_enable = we & ~scan_en;
+
+    fakeram_256x64 u_ram (
+        .rd_out  (macro_rdata),
+        .addr_in (addr),
+        .we_in   (write_enable),
+        .wd_in   (wdata),
+        .clk     (clk),
+        .ce_in   (ce)
+    );
+
+    // Register read data next to the macro
+    always_ff @(posedge clk) begin
+        read_pending <= ce & ~write_enable;
+        if (read_pending)
+            rdata <= macro_rdata;
+    end
+
+endmodule
