@@ -1,0 +1,9 @@
+# Team tool commands
+
+THREADS ?= 8
+
+# Synthesis: gatesyn runs tools/synth.tcl with OUT_DIR FILE_LIST [NAME=VALUE ..]
+SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Place and route: laypnr runs one stage script of flow/ and exits
+PLACE_ROUTE = laypnr -threads $(THREADS) -no_splash -exit
