@@ -1,0 +1,16 @@
+# Flow settings for make
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export SDC = constraints/ldl_func.sdc
+export UNITS = $(SYNTH_DIR)/units.tsv
+
+SYNTH_DIR = build/ldl
+FLOW_DIR = build/flow
+FILE_LIST = rtl/ldl_files.f
+RTL_FILES = $(shell sed -e 's|//.*||' $(FILE_LIST))
+
+# Stages in order: name, script
+STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_taps:taps 5_pdn:pdn \
+         6_scan_swap:scan_swap 7_vt_plan:vt_plan 8_place:place 9_scan_stitch:scan_stitch 10_repair:repair \
+         11_detail:detail

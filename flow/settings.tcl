@@ -1,0 +1,64 @@
+# Flow settings
+
+# Libraries
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+# Flops stay RVT, so repair may resize scan flops but not lower their Vt.
+set barred_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFFHQN*
+    SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+}
+
+# Floorplan
+# Utilization counts the macros with the synthesized cells. Aspect is width over height.
+set utilization 0.54
+set aspect 1.6
+
+# Macros
+# Each pair of banks faces a channel that holds its bank interface registers.
+set bank_channel 20.0
+set stage_channel 10.0
+set row_halo_x 0.216
+set row_halo_y 0.270
+# The keep-out along each macro's pin edge holds about five hold buffers an input
+# at the placement density.
+set pin_keepout 1.08
+
+# Pins
+set descriptor_band 30.0
+set descriptor_layers {M4 M6}
+set edge_hor_layer M4
+set edge_ver_layer M5
+set south_cfg_end 0.35
+set south_clock_half 8.0
+set south_scan {0.55 0.85}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.300}
+set m6_strap {0.288 5.4 0.513}
+set m7_strap {0.544 10.8 1.0}
+set m6_m7_cut_pitch {0.08 0.08}
+
+# Placement
+# The lanes and the pivot are held to the strip under the bank wall, widened west and east.
+set place_density 0.65
+set strip_units {lanes pivot}
+set strip_margins {20.0 60.0}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Routing
+set route_adjustment 0.25
+
+# Scan
+set scan_chains 8
+set cfg_chain 7
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Vt mix by unit"""
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+SLVT_MAX = 28.0
+RVT_MIN = 30.0
+
+UNITS = {
+    "ldl_fma": "lanes",
+    "ldl_pivot": "pivot",
+    "ldl_bank": "bank",
+    "ldl_ctrl": "ctrl",
+    "ldl_index": "index",
+    "ldl_ingress": "ingress",
+    "ldl_egress": "egress",
+    "ldl_csr": "csr",
+    "ldl_desc_pipe": "desc pipe",
+    "ldl_sram_256x128": "wrappers",
+    "ldl_sram_256x64": "wrappers",
+    "ldl_sram_256x32": "wrappers",
+    "ldl_clock_gate": "wrappers",
+    "ldl_reset_sync": "wrappers",
+}
+LVT_UNITS = {"lanes", "pivot", "bank"}
+ASIDE = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+MACRO = re.compile(r"^fakeram")
+CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
+VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+INSTANCE = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+
+
+class CheckError(Exception):
+    pass
+
+
+def base_module(name):
+    return re.sub(r"(\$\d+|__\w+)$", "", name)
+
+
+def read_units(hier_path):
+    """Map each instance of the top to its unit, from the hierarchical netlist."""
+    prefixes = {}
+    in_top = False
+    with open(hier_path) as netlist:
+        for line in netlist:
+            if line.startswith("module "):
+                in_top = line.startswith("module ldl(")
+                continue
+            if not in_top:
+                continue
+            match = INSTANCE.match(line)
+            if match and base_module(match.group(1)) in UNITS:
+                name = match.group(2).lstrip("\\")
+                prefixes[name + "."] = UNITS[base_module(match.group(1))]
+    if not prefixes:
+        raise CheckError(f"{hier_path}: no unit instances found in module ldl")
+    return sorted(prefixes.items(), key=lambda item: -len(item[0]))
+
+
+def read_netlist(path):
+    cells = []
+    with open(path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+                cells.append((match.group(2).lstrip("\\"), match.group(1)))
+    return cells
+
+
+def read_def(path):
+    cells = []
+    in_components = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            elif in_components:
+                match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    cells.append((match.group(1).replace("\\", ""), match.group(2)))
+    return cells
+
+
+def unit_of(name, prefixes, synthesized):
+    for prefix, unit in prefixes:
+        if name.startswith(prefix):
+            return unit
+    if synthesized is None or name in synthesized:
+        return "top"
+    return "flow"
+
+
+def tally(cells, prefixes, synthesized):
+    counts = defaultdict(Counter)
+    unknown = []
+    for name, master in cells:
+        if ASIDE.match(master) or MACRO.match(master):
+            continue
+        match = CELL.match(master)
+        if not match:
+            unknown.append(master)
+            continue
+        counts[unit_of(name, prefixes, synthesized)][VT_NAMES[match.group(1)]] += 1
+    if unknown:
+        raise CheckError(f"{len(unknown)} cells of unknown kind, such as {unknown[0]}")
+    if not counts:
+        raise CheckError("no cells found")
+    return counts
+
+
+def report(counts):
+    order = ["lanes", "pivot", "bank", "ctrl", "index", "ingress", "egress", "csr", "desc pipe",
+             "wrappers", "top", "flow"]
+    print(f"{'unit':<10} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7}   RVT%   LVT%  SLVT%")
+    total = Counter()
+    for unit in order + sorted(set(counts) - set(order)):
+        if unit not in counts:
+            continue
+        row = counts[unit]
+        total.update(row)
+        cells = sum(row.values())
+        print(f"{unit:<10} {cells:>7} {row['RVT']:>7} {row['LVT']:>7} {row['SLVT']:>7}"
+              f" {100 * row['RVT'] / cells:6.1f} {100 * row['LVT'] / cells:6.1f} {100 * row['SLVT'] / cells:6.1f}")
+    cells = sum(total.values())
+    print(f"{'total':<10} {cells:>7} {total['RVT']:>7} {total['LVT']:>7} {total['SLVT']:>7}"
+          f" {100 * total['RVT'] / cells:6.1f} {100 * total['LVT'] / cells:6.1f} {100 * total['SLVT'] / cells:6.1f}")
+    return total, cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--netlist", help="flat synthesized netlist")
+    source.add_argument("--def", dest="layout", help="placed or routed DEF")
+    parser.add_argument("--hier", required=True, help="hierarchical synthesized netlist, for the units")
+    parser.add_argument("--synth", help="flat synthesized netlist, to tell the cells that layout added")
+    parser.add_argument("--write-units", help="write each unit instance's name prefix and unit to this file, and stop")
+    args = parser.parse_args()
+    if not (args.netlist or args.layout or args.write_units):
+        parser.error("give --netlist, --def or --write-units")
+
+    try:
+        print(f"vt_mix: reading units from {args.hier}")
+        prefixes = read_units(args.hier)
+        if args.write_units:
+            with open(args.write_units, "w") as table:
+                table.write(f"# generated by scripts/vt_mix.py from {args.hier}\n")
+                for prefix, unit in prefixes:
+                    table.write(f"{prefix}\t{'lvt' if unit in LVT_UNITS else 'rvt'}\t{unit}\n")
+            print(f"vt_mix: wrote {len(prefixes)} unit prefixes to {args.write_units}")
+            return 0
+        path = args.netlist or args.layout
+        print(f"vt_mix: counting cells in {path}")
+        cells = read_netlist(path) if args.netlist else read_def(path)
+        synthesized = None
+        if args.layout and args.synth:
+            synthesized = {name for name, _ in read_netlist(args.synth)}
+        counts = tally(cells, prefixes, synthesized)
+    except (OSError, CheckError) as error:
+        print(f"vt_mix: FAIL, cannot count: {error}")
+        return 1
+
+    total, cells = report(counts)
+    for unit, row in sorted(counts.items()):
+        if unit not in LVT_UNITS and unit != "flow" and row["LVT"] + row["SLVT"]:
+            print(f"vt_mix: note: {unit} holds {row['LVT']} LVT and {row['SLVT']} SLVT cells outside the plan")
+    slvt = 100 * total["SLVT"] / cells
+    rvt = 100 * total["RVT"] / cells
+    failed = False
+    if slvt > SLVT_MAX:
+        print(f"vt_mix: FAIL, SLVT is {slvt:.1f}% of the cells, over {SLVT_MAX:.0f}%")
+        failed = True
+    if rvt < RVT_MIN:
+        print(f"vt_mix: FAIL, RVT is {rvt:.1f}% of the cells, under {RVT_MIN:.0f}%")
+        failed = True
+    if not failed:
+        print(f"vt_mix: PASS, SLVT {slvt:.1f}% (at most {SLVT_MAX:.0f}%), RVT {rvt:.1f}% (at least {RVT_MIN:.0f}%)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
