@@ -386,9 +386,9 @@ module ldl_pivot #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !loop_open || loop_age <= 4'd13);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !loop_open || loop_age <= 4'd13);
 
   // Check the lane latency
-  assert property (@(posedge clk) disable iff (!rst_n) !(running && flight_valid[4]) || fma_out_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(running && flight_valid[4]) || fma_out_valid);
 
 endmodule
