@@ -60,9 +60,11 @@ stable data until the beat moves. The egress never waits for
 Registers
 ---------
 
-All registers are 32 bits wide at 4-byte aligned addresses. Byte strobes are
-ignored: every write is a whole register. A write to an address not listed
-answers DECERR and a read of one returns 0 with DECERR.
+All registers are 32 bits wide at 4-byte aligned addresses, and every
+register resets to 0 except ID and LIMITS. Byte strobes are ignored, so every
+write is a whole register. A write to an address not listed (an unaligned one
+too) answers DECERR, and a read of one returns 0 with DECERR. A write to a
+read-only register answers OKAY and changes nothing.
 
 =======  ==========  ====  ==================================================
 Offset   Name        Type  Fields
@@ -170,9 +172,13 @@ ABORT during a job                       the job stops with ABORTED; the
                                          ingress drops the job's beats after
                                          the next START
 Job register write during a job          SLVERR, ignored
-Write and read on one clk_cfg cycle      the read is answered first; the order
-                                         between a read and a write that
-                                         arrive together is free otherwise
+Write and read on one clk_cfg cycle      the read returns the value from
+                                         before the write
+ABORT as a packet completes              ERR_COL is the column being
+                                         processed when ABORT is taken, which
+                                         can be the column just sent
+Core reset while BUSY                    BUSY clears and the job's tag is
+                                         recorded as stopped; ERROR is not set
 DONE or ERROR set while CLEAR clears it  the event wins; the bit stays set
 A target still in flight in a lane       cannot happen: supernode j+1 starts
                                          only after every lane result of j

@@ -135,15 +135,27 @@ are waiting for release, allocation stalls. JOB_LIVE is the host's bound on
 the live set (the model's live_slots), and START refuses a bound over 85.
 
 A supernode's staged size is 1 + ceil(n/2) + sum over its blocks of
-(1 + cols x ceil(rows/2)) beats, at most 256 (JOB_STAGE). This allows at most
-n = 12 pose blocks below a pose diagonal. A job has at most 256 block columns,
-and a supernode at most 12 off-diagonal blocks.
+(1 + cols x ceil(rows/2)) beats, at most 256 (JOB_STAGE). A job has at most
+256 block columns, and a supernode at most 12 off-diagonal blocks, which the
+staging SRAM holds. The live set binds first: a pose column with n blocks
+below it holds 2n+1 + n(n+1)/2 slots, so n is at most 10 in a job that fits.
 
-Largest shapes that fit:
+The model's live_slots counts, at the copy of each column and at the end of
+its updates, the column's 2n+1 slots, every live target and the diagonal and
+L slots of the previous column, which may still wait for egress. Largest
+shapes that fit:
 
-- 11 fully connected poses (the first column holds 1 + 2x10 + 55 = 76 slots).
-- 10 poses and 60 landmarks, each landmark seen by 3 poses, with the
-  landmarks eliminated first (at most 63 slots).
+- 11 fully connected poses (live_slots 85, at the copy of column 1).
+- 10 poses in an odometry chain and 60 landmarks, each seen by 3 poses, with
+  the landmarks eliminated first (live_slots 77 for the bench's case).
+
+The job registers are captured at START, so a configuration reset during a
+job does not change it. Errors are checked in stream order. Within a column
+the order is: a staged packet over 256 beats, the header and structure
+checks of the copy (a structure row at or beyond JOB_COLS is a STRUCT error),
+the pivot checks in column order, the check for leftover targets after the
+column's blocks are initialized, and LIVE_OVERFLOW during its updates.
+Reserved header bits and the start beat's tlast are ignored.
 
 Units and pipelines
 -------------------

@@ -1,0 +1,189 @@
+Pirapora-LDL design review
+==========================
+
+The plan was reviewed against the requirements, the ASAP7 cell and macro
+views and the sign-off checks, by working concrete cases through it. Each row
+below gives a failing case that the review showed, its severity, the fix now
+in the specification (doc/plan.rst and doc/interface.rst), and the test or run
+that covers it. Bench runs are named by their plusargs (tb/README.rst).
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Holding the whole job in the factor store: 10 poses and 60 landmarks
+       need about 1,200 words for the landmarks alone, against 1,024, and 366
+       structure words against 256, so an ordinary window is refused.
+     - high
+     - Supernodes are streamed. The store and the index SRAM hold only the
+       live set, counted in 85 slots, checked at START (JOB_LIVE) and at run
+       time (LIVE_OVERFLOW).
+     - ``+test=review`` R1: slam_r1 completes and matches the model; JOB_LIVE
+       of 86 is refused with code 4.
+   * - R2
+     - If supernode j+1 overlaps j, it can read a target that j is still
+       updating in a lane and later overwrite j's result.
+     - medium
+     - Supernode j+1 starts only after every lane result of j has been
+       written, so no target is in flight across supernodes.
+     - ``+test=review`` R2: shared_r2 matches the model.
+   * - R3
+     - START is one ``clk_cfg`` cycle, seen on two core edges, so it is taken
+       twice, and an event returned as a toggle can be lost.
+     - medium
+     - The core edge-detects every command and holds every event for exactly
+       two core cycles. No toggles.
+     - ``+test=csr`` in both clock alignments: START, ABORT and CLEAR act
+       once; DONE, ERROR and ``irq`` are seen once.
+   * - R4
+     - The loop table read the register file inside the first compute stage
+       twice; registered, the loop is 12 cycles, not 10.
+     - medium
+     - d_c is forwarded into the reciprocal's input register, u is presented
+       to lane 0 as the reciprocal finishes, and every read is registered.
+     - Assertion in ldl_pivot (at most 13 cycles) during every bench run;
+       the pivot unit bench prints the measured loop; placed timing of the
+       pivot and lane 0 paths.
+   * - R5
+     - Two structure words arrive a beat and the index SRAM takes one a
+       cycle, so half are lost at full stream rate.
+     - low
+     - Structure words are staged and copied one a cycle.
+     - ``+test=review`` R5: a many-block case at full stream rate matches.
+   * - R6
+     - A core reset after beat 100 of 400: the restarted ingress parses the
+       rest as a new job, and the cut egress packet joins the next job's.
+     - high
+     - Start beat with code and tag; the ingress waits for START and drops
+       beats up to the start beat with the new tag; every packet ends with a
+       status beat, and a reset status beat goes out first after a reset.
+     - ``+test=reset`` R6: core reset mid-ingress and mid-egress, then the
+       next job matches.
+   * - R7
+     - With the core in reset a START write completes with OKAY and is lost.
+     - medium
+     - The CSRs see the core's synchronized reset, show CORE_RESET and refuse
+       START and job writes with SLVERR.
+     - ``+test=reset`` R7: each reset alone and an access in the first cycle
+       after it ends.
+   * - R8
+     - A synchronously asserted reset left handshakes live for two or three
+       cycles, and a one-cycle ``rst_cfg_n`` could be missed.
+     - medium
+     - Each reset has a minimum length (4 cycles of its clock) that covers
+       its synchronizer, and the synchronized reset gates the handshakes.
+     - ``+test=reset_min`` R8: minimum-length resets, alone and together,
+       from a random start and in each cycle of a transfer between the
+       clocks; the four-state reset simulation.
+   * - R9
+     - ``desc_in`` has no ready, so a core reset drops the front end's
+       descriptors.
+     - medium
+     - ABORT clears a hung job and leaves the descriptor pipe alone; the
+       sender holds valid low through a core reset and three cycles after;
+       the two descriptors in flight are lost, as the integration rules say.
+     - ``+test=desc`` R9: traffic through ABORT (no loss) and a core reset;
+       latency exactly two cycles.
+   * - R10
+     - A pivot of 1.5 x 2^126 gives a flushed reciprocal, so the column's L is
+       zero and the job ends DONE; infinite and NaN pivots likewise.
+     - low
+     - Error codes PIVOT_NONFINITE and PIVOT_HUGE; the reciprocal is tested
+       at the extreme exponents and on special inputs.
+     - model/test_recip.py (every mantissa, extreme exponents, specials);
+       ``+test=errors`` with err_zero, err_nonfinite and err_huge.
+   * - R11
+     - Without a write mask, writing one value of a four-value word is a
+       read-modify-write on a single-port bank.
+     - medium
+     - Every write is a whole word: blocks are padded to whole columns and
+       D and 1/D are written once with the diagonal slot's columns.
+     - ``+test=workload``: update_cycles with the write traffic included;
+       mutants on ldl_bank.
+   * - R12
+     - The bank wall is 107 um wide and the lanes and pivot would fill the
+       strip under it to 93%.
+     - high
+     - Lanes and pivot spread along the south strip, CSRs in the south-west,
+       regions held to about 65%.
+     - scripts/check_floorplan.py in CI; placed timing and the congestion
+       map of the first placement (runs/).
+   * - R13
+     - A 3x3 target gives each of three lanes three entries, reissued every
+       three cycles against a longer FMA latency.
+     - medium
+     - Every frame issues the full 6x6 entry set per phase (entries outside
+       the block are skipped in place), so an entry is reissued every
+       36/LANES cycles, at least 9, against the lane's 5.
+     - ``+test=review`` R13: small_r13 matches the model.
+   * - R14
+     - Units off the critical list give at most 23% of the cells, so the RVT
+       floor had no source.
+     - medium
+     - RVT for flops, the clock tree, hold buffers and non-critical units;
+       LVT only in lanes, pivot and bank interface; SLVT by repair only.
+     - scripts/vt_mix.py by unit at synthesis and at placement.
+
+Cases from the second review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset that asserts at once can fall within a cycle and be sampled
+       as it changes by the other domain and by the neighbours at the ports.
+     - high
+     - Both resets are asserted and released synchronously through two
+       plain flops, whose output gates the ports, resets the logic and is
+       what the CSRs see; the minimum length includes those cycles.
+     - ``+test=reset_min``; the crossings check of the sign-off.
+   * - S2
+     - A packet cut by a reset or an error can merge with the next one, or
+       pass as complete when the status beat fills its last data beats.
+     - high
+     - Every packet ends with a status beat that alone carries tlast and is
+       not counted in the header's length; a reset status beat goes first
+       after every core reset.
+     - ``+test=reset`` and ``+test=errors``: a cut packet is found by its
+       length.
+   * - S3
+     - Slots freed by egress alone can be freed before their last update
+       read, or held so long that a legal job overflows.
+     - high
+     - A slot is freed only after both its last update read and its egress;
+       allocation stalls while slots await release, and LIVE_OVERFLOW is
+       raised only when none does.
+     - ``+test=backpressure`` with long ``m_axis_tready`` gaps on dense11;
+       err_live.
+   * - S4
+     - After a stop, the ingress drops the next job's start beat because the
+       tag register still holds the stopped job's tag, and the next job hangs.
+     - high
+     - After any stop or core reset the ingress holds tready low until the
+       next accepted START, and START refuses the stopped job's tag.
+     - ``+test=abort``: an error with the next job queued, then START with a
+       new tag completes.
+   * - S5
+     - A supernode that passes the START check can still exceed the 256-word
+       staging SRAM.
+     - medium
+     - JOB_STAGE bounds the largest staged supernode at START, a supernode
+       holds at most 12 off-diagonal blocks, and a packet over 256 beats
+       stops the job with STAGE_OVERFLOW.
+     - ``+test=errors`` with err_stage; JOB_STAGE 257 refused with code 5.
