@@ -1,0 +1,48 @@
+{
+  "top": "ldl",
+  "files": [
+    "rtl/ldl_reset_sync.sv",
+    "rtl/ldl_clock_gate.sv",
+    "rtl/ldl_sram_256x128.sv",
+    "rtl/ldl_sram_256x64.sv",
+    "rtl/ldl_sram_256x32.sv",
+    "rtl/ldl_fma.sv",
+    "rtl/ldl_recip.sv",
+    "rtl/ldl_pivot.sv",
+    "rtl/ldl_bank.sv",
+    "rtl/ldl_index.sv",
+    "rtl/ldl_ctrl.sv",
+    "rtl/ldl_ingress.sv",
+    "rtl/ldl_egress.sv",
+    "rtl/ldl_csr.sv",
+    "rtl/ldl_desc_pipe.sv",
+    "rtl/ldl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.072, "target_ns": 1.072},
+    {"port": "clk_cfg", "period_ns": 2.144, "target_ns": 2.144}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ldl_tb",
+    "files": ["tb/ldl_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ldl_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/ldl_func.sdc"]},
+  "goal": {"figure": "update_fma_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Asynchronous Multipliers with Variable-Delay Counters, section 2 (array multipliers built from parallel counters)",
+    "SoC functional blocks on modular arithmetic, section 2.2 (multipliers with modified Booth recoding)"
+  ]}
+}
