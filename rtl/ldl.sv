@@ -1,7 +1,7 @@
 // Pirapora-LDL top
 
 module ldl #(
-    parameter int LANES = 3
+    parameter int LANES = 2
 ) (
     input  logic         clk_core,
     input  logic         clk_cfg,

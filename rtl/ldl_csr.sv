@@ -314,7 +314,7 @@ module ldl_csr #(
             irq_reg <= irq_en & (done | error);
     end
 
-    assign irq = irq_reg;
+    assign irq = irq_reg & rst_n;
 
     // Select the read data
     assign status_word = {12'd0, LANES_FIELD, refuse_code, err_code, 3'd0,

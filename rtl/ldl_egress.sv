@@ -387,6 +387,6 @@ module ldl_egress (
 
     assign m_axis_tvalid = out_valid & rst_n;
     assign m_axis_tdata = out_data;
-    assign m_axis_tlast = out_last;
+    assign m_axis_tlast = out_last & m_axis_tvalid;
 
 endmodule

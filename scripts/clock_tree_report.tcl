@@ -1,0 +1,219 @@
+# Clock tree report
+
+set platform $::env(PLATFORM_DIR)
+set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set clocks {clk_core clk_cfg}
+set listed 20
+
+proc stop {text} {
+    puts "clock tree: FAIL $text"
+    exit 1
+}
+
+set corner [string toupper [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "TT"}]]
+if {$corner ni {SS TT FF}} { stop "corner $corner is none of SS, TT and FF" }
+if {![info exists ::env(CLOCK_SDC)] || ![file readable $::env(CLOCK_SDC)]} { stop "set CLOCK_SDC to a readable SDC" }
+set sdc $::env(CLOCK_SDC)
+set mode [file rootname [file tail $sdc]]
+set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
+
+# Read the corner's libraries
+# The SRAM macros have a typical view only, which serves every corner.
+foreach vt {RVT LVT SLVT} {
+    foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${corner}_nldm_220123.lib] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+    }
+}
+foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read the layout, or the netlist where the tool reads no DEF
+if {[info commands read_def] ne ""} {
+    if {![info exists ::env(CLOCK_DEF)] || ![file readable $::env(CLOCK_DEF)]} { stop "set CLOCK_DEF to a readable DEF" }
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def $::env(CLOCK_DEF)
+    set source $::env(CLOCK_DEF)
+} else {
+    if {![info exists ::env(CLOCK_NETLIST)] || ![file readable $::env(CLOCK_NETLIST)]} { stop "set CLOCK_NETLIST to a readable netlist" }
+    read_verilog $::env(CLOCK_NETLIST)
+    link_design ldl
+    set source $::env(CLOCK_NETLIST)
+}
+
+# Read the constraints, keeping every clock-path slew limit they set
+# Clocks are propagated once ::clock_tree_built is set, which CLOCK_IDEAL=1 leaves out for a design
+# that has no tree yet.
+set ideal [expr {[info exists ::env(CLOCK_IDEAL)] && $::env(CLOCK_IDEAL) == 1}]
+if {!$ideal} { set ::clock_tree_built 1 }
+set clock_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    set clock_path [expr {"-clock_path" in $args}]
+    set plain [lsearch -all -inline -not -glob $args -*]
+    if {$clock_path && [llength $plain] == 2} {
+        lassign $plain value objects
+        foreach clock [get_clocks -quiet $objects] {
+            set name [get_name $clock]
+            if {![dict exists $::clock_limits $name] || $value < [dict get $::clock_limits $name]} {
+                dict set ::clock_limits $name $value
+            }
+        }
+    }
+    uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+read_sdc $sdc
+rename set_max_transition ""
+rename sdc_set_max_transition set_max_transition
+
+# Annotate the wires
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set wires "parasitics from $::env(CLOCK_SPEF)"
+} elseif {[info commands estimate_parasitics] ne ""} {
+    source $platform/setRC.tcl
+    set routed 0
+    set clock_net [[ord::get_db_block] findNet clk_core]
+    if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} { set routed 1 }
+    if {$routed} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set wires "parasitics extracted from the routed wires"
+    } else {
+        estimate_parasitics -placement
+        set wires "parasitics estimated from placement"
+    }
+} else {
+    set wires "no parasitics (pin loads only)"
+}
+
+set unit_seconds [sta::time_ui_sta 1.0]
+set unit [expr {abs($unit_seconds - 1e-12) < 1e-15 ? "ps" : (abs($unit_seconds - 1e-9) < 1e-12 ? "ns" : "units")}]
+set clocking [expr {$ideal ? "ideal clocks" : "propagated clocks"}]
+set lines [list "clock tree: $source, mode $mode, corner $corner, $clocking, $wires"]
+
+# Find the net on a pin, a port's through its term
+proc net_of {pin} {
+    if {[$pin is_top_level_port]} { return [[$pin term] net] }
+    return [$pin net]
+}
+
+# Walk a clock from its port through buffers, inverters and gates
+# A cell joins the tree when one of its outputs carries the clock; every other load is a leaf.
+proc walk {clock} {
+    set pins {}
+    set leaves {}
+    set nodes {}
+    set queue {}
+    foreach source [get_property [get_clocks $clock] sources] {
+        lappend pins $source
+        lappend queue [net_of $source]
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input"} continue
+            lappend pins $pin
+            set cell [get_cells -of_objects $pin]
+            set outputs [lmap out [get_pins -of_objects $cell -filter "direction == output"] {
+                expr {[sta::is_clock $out] ? $out : [continue]}
+            }]
+            if {[llength $outputs]} {
+                if {![dict exists $nodes [get_full_name $cell]]} {
+                    dict set nodes [get_full_name $cell] [get_property $cell ref_name]
+                    foreach out $outputs {
+                        lappend pins $out
+                        lappend queue [net_of $out]
+                    }
+                }
+            } else {
+                lappend leaves $pin
+            }
+        }
+    }
+    return [list $pins $leaves $nodes]
+}
+
+set failures 0
+foreach clock $clocks {
+    if {[llength [get_clocks -quiet $clock]] == 0} { stop "the SDC defines no clock $clock" }
+    lassign [walk $clock] pins leaves nodes
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+
+    # Collect the insertion delay of each register and macro
+    set registers [dict create {*}[concat {*}[lmap pin [all_registers -clock $clock -clock_pins] { list [get_full_name $pin] 1 }]]]
+    set latencies {}
+    set macro_sinks 0
+    set other_leaves {}
+    foreach pin $leaves {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::macros} {
+            incr macro_sinks
+        } elseif {![dict exists $registers [get_full_name $pin]]} {
+            lappend other_leaves [get_full_name $pin]
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { stop "$clock reaches [get_full_name $pin] with no arrival" }
+        lappend latencies [list [expr {$arrival - $rise}] [get_full_name $pin]]
+    }
+    if {![llength $latencies]} { stop "$clock reaches no register" }
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies 0] earliest earliest_pin
+    lassign [lindex $latencies end] latest latest_pin
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $latencies { lindex $item 0 }]] / [llength $latencies]}]
+    set buffers [llength [lsearch -all -regexp [dict values $nodes] {^(BUF|HB|INV|CKINV)}]]
+    set gates [llength [lsearch -all -regexp [dict values $nodes] {^ICG}]]
+    lappend lines [format "%-8s %6d sinks (%d macros), %d buffers, %d gates: insertion min %.1f mean %.1f max %.1f %s, skew %.1f %s" \
+        $clock [llength $latencies] $macro_sinks $buffers $gates $earliest $mean $latest $unit [expr {$latest - $earliest}] $unit]
+    lappend lines "         earliest $earliest_pin, latest $latest_pin"
+    if {[llength $other_leaves]} {
+        lappend lines "         $clock also reaches [llength $other_leaves] pins that are no clock pin of a register, first [lindex $other_leaves 0]"
+    }
+
+    # Check the slew at every pin of the tree against the clock-path limit
+    set slews {}
+    foreach pin $pins {
+        if {[catch {get_property $pin slew_max} slew] || $slew eq ""} continue
+        lappend slews [list $slew [get_full_name $pin]]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    lassign [lindex $slews 0] worst worst_pin
+    if {![dict exists $clock_limits $clock]} {
+        lappend lines [format "         no clock-path slew limit in the SDC, worst slew %.1f %s at %s over %d pins" $worst $unit $worst_pin [llength $slews]]
+        continue
+    }
+    set limit [dict get $clock_limits $clock]
+    set over [lmap item $slews { expr {[lindex $item 0] > $limit ? $item : [continue]} }]
+    lappend lines [format "         clock-path slew limit %.1f %s: %d pins, worst %.1f %s at %s, %d over" \
+        $limit $unit [llength $slews] $worst $unit $worst_pin [llength $over]]
+    foreach item [lrange $over 0 [expr {$listed - 1}]] {
+        lappend lines [format "           %8.1f %s  %s" {*}[linsert $item 1 $unit]]
+    }
+    incr failures [llength $over]
+}
+
+# Report
+if {$failures} {
+    lappend lines "clock tree: FAIL, $failures pins over the clock-path slew limit"
+} else {
+    lappend lines "clock tree: pass"
+}
+puts [join $lines "\n"]
+if {$report_file ne ""} {
+    file mkdir [file dirname $report_file]
+    set handle [open $report_file w]
+    puts $handle [join $lines "\n"]
+    close $handle
+}
+exit [expr {$failures ? 1 : 0}]
