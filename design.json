@@ -20,29 +20,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.072, "target_ns": 1.072},
-    {"port": "clk_cfg", "period_ns": 2.144, "target_ns": 2.144}
+    {
+      "port": "clk_core",
+      "period_ns": 1.072,
+      "target_ns": 1.072
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.144,
+      "target_ns": 2.144
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ldl_tb",
-    "files": ["tb/ldl_tb.sv"],
+    "files": [
+      "tb/ldl_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=11",
+      "+test=stall +seed=12",
+      "+test=cases +seed=13",
+      "+test=errors +seed=14",
+      "+test=abort +seed=15",
+      "+test=csr +seed=16",
+      "+test=resets +seed=17 +cfg_phase=1",
+      "+test=minreset +seed=18 +sweep=start",
+      "+test=minreset +seed=19 +sweep=done +cfg_phase=1",
+      "+test=desc +seed=20"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ldl_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/ldl_func.sdc"]},
-  "goal": {"figure": "update_fma_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Asynchronous Multipliers with Variable-Delay Counters, section 2 (array multipliers built from parallel counters)",
-    "SoC functional blocks on modular arithmetic, section 2.2 (multipliers with modified Booth recoding)"
-  ]}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/ldl_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "update_fma_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Asynchronous Multipliers with Variable-Delay Counters, section 2 (array multipliers built from parallel counters)",
+      "SoC functional blocks on modular arithmetic, section 2.2 (multipliers with modified Booth recoding)"
+    ]
+  }
 }
