@@ -242,6 +242,19 @@ def case_edge_pivot():
     return Case("edge_pivot", [finish(job, 0xED)])
 
 
+def case_edge_cancel():
+    # With D_0 = 1, the pivot's update of v[2][1] is fma(-v20, v10, v21). These
+    # operands cancel all but the lowest bits of the product, so the lane must
+    # place the leading digit near the bottom of its sum.
+    diagonal = [
+        [0x3F800000, 0x4380001C, 0xBF800001],
+        [0x4380001C, 0x47C00000, 0xC380001D],
+        [0xBF800001, 0xC380001D, 0x40800000],
+    ]
+    job = model.Job([model.Column(3, [], diagonal, [])])
+    return Case("edge_cancel", [finish(job, 0xEC)])
+
+
 def base_job(seed, widths=(6, 6, 3, 6, 3, 6)):
     rng = np.random.default_rng(seed)
     widths = list(widths)
@@ -424,6 +437,7 @@ def build_cases():
     builders += [lambda i=i: case_random(i) for i in range(len(RANDOM_SHAPES))]
     builders += [
         case_edge_pivot,
+        case_edge_cancel,
         case_err_zero,
         case_err_zero_subnormal,
         case_err_inf,

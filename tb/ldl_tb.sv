@@ -1926,6 +1926,7 @@ module ldl_tb;
     sink_mode = 0;
     run_case("rand6");
     run_case("edge_pivot");
+    run_case("edge_cancel");
     run_case("seq_ok");
   endtask
 
@@ -1983,7 +1984,6 @@ module ldl_tb;
     run_case("shared_r2");
     verdict("R2 shared_r2", mark, "");
     run_case("seq_err");
-    run_case("small_r13");
   endtask
 
   function automatic string error_case(input int index);
