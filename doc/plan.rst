@@ -116,6 +116,14 @@ Code  Name                Cause
 7     ABORTED             ABORT was written
 ====  ==================  ====================================================
 
+ABORT stops a running job from the CSRs. The core drops the work in
+flight, ignores the lane results still in the pipeline, frees every slot and
+clears the target map, and the egress ends the stream with a status beat that
+carries code 7. ABORT while no job runs has no effect. A stop that an error
+causes waits until the egress has sent every packet that precedes the error
+in stream order, so the output of a stopped job does not depend on stream
+timing.
+
 START is refused with SLVERR, and START_ERR is set in STATUS (see the
 interface notes), if the core is in reset, a job is running, JOB_COLS is
 zero, JOB_LIVE is over 85, JOB_STAGE is over 256, or JOB_TAG equals the tag
