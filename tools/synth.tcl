@@ -79,7 +79,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff constraints/ldl_func.sdc
-synthesize
+synthesize -stages $out_dir/stages
 
 # Write netlists and reports
 write_netlist -flat -paths $out_dir/synth.v

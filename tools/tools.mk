@@ -7,3 +7,6 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # Place and route: laypnr runs one stage script of flow/ and exits
 PLACE_ROUTE = laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence: WORK_DIR NETLIST FILE_LIST STAGES_DIR, proved by eqcheck against gatesyn's reference
+EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Equivalence of a layout netlist and the RTL
+set -euo pipefail
+
+work=$1
+netlist=$2
+file_list=$3
+stages=$4
+threads=${THREADS:-8}
+libs=${PLATFORM_DIR}/lib/NLDM
+root=$(pwd)
+
+# Start from an empty folder, with the inputs one folder below it
+# eqcheck refuses inputs in its working folder and paths through links, so it runs in the
+# real folder and every input is copied under in/.
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+sources=$(sed -e 's|//.*||' "$file_list" | xargs -n1 | sed -e "s|^|$root/|")
+
+# Collect the libraries of every cell the layout may use
+liberty=()
+for vt in RVT LVT SLVT; do
+    for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 \
+                 SIMPLE_${vt}_SS_nldm_211120; do
+        zcat "$libs/asap7sc7p5t_$group.lib.gz" > "$work/in/$group.lib"
+        liberty+=("in/$group.lib")
+    done
+    cp "$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$work/in/"
+    liberty+=("in/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
+    cp "$libs/$macro.lib" "$work/in/"
+    liberty+=("in/$macro.lib")
+done
+
+# Write the reference without the scan outputs
+echo "equiv: reference of $file_list"
+cd "$work"
+box_libs=()
+for lib in in/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib in/fakeram_256x128.lib in/fakeram_256x64.lib \
+           in/fakeram7_256x32.lib; do
+    box_libs+=(--lib "$lib")
+done
+gatesyn ref --top ldl "${box_libs[@]}" --remove-port scan_out --findings in/ref.findings \
+    -o in/ref.v $sources > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+
+# Copy the netlist with scan_out turned into a wire
+echo "equiv: netlist $netlist"
+python3 - "$root/$netlist" in/net.v <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");") + 2
+header = re.sub(r",\s*scan_out\b", "", text[:header_end])
+header = re.sub(r"\bscan_out\s*,\s*", "", header)
+body = text[header_end:]
+body, count = re.subn(r"^\s*output\s+\[7:0\]\s+scan_out\s*;", " wire [7:0] scan_out;", body, count=1, flags=re.M)
+if count != 1 or "scan_out" in header:
+    sys.exit("equiv: could not take scan_out off the netlist")
+open(sys.argv[2], "w").write(header + body)
+PYTHON
+cp -r "$root/$stages" in/stages
+
+# Write the job
+# Scan is held off, and the pulse rule is off because two clocks share the design. The
+# reference has x on out-of-range reads, so its x may take any value.
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: 'ldl'"
+    echo "verilog_design2_top: 'ldl'"
+    echo "liberty_files: [$(printf "'%s', " "${liberty[@]}" | sed 's/, $//')]"
+    echo "mode: replace"
+    echo "golden_x: dont_care"
+    echo "coarse_cells: true"
+    echo "clock: [clk_core, clk_cfg]"
+    echo "constants: {scan_en: 0}"
+    echo "control_rule: off"
+    echo "hints: ['in/stages']"
+    echo "threads: $threads"
+    echo "budget_wall_s: ${EQUIV_WALL:-1800}"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+} > job.yaml
+
+# Prove, and pass on exit 0 alone
+echo "equiv: proving, log in $work/eqcheck.log"
+set +e
+eqcheck --config job.yaml > run.log 2>&1
+status=$?
+set -e
+tail -5 run.log
+case $status in
+    0) echo "equiv: PASS, $netlist equals the RTL" ;;
+    1) echo "equiv: FAIL, not equivalent" ;;
+    2) echo "equiv: FAIL, no answer" ;;
+    *) echo "equiv: FAIL, eqcheck exit $status" ;;
+esac
+exit $status
