@@ -4,7 +4,8 @@ include flow/settings.mk
 include tools/tools.mk
 
 SHELL = /bin/bash
-.PHONY: all model cases bench synth floorplan place congestion pictures early checks ci signoff FORCE
+.PHONY: all model cases bench synth floorplan stitched place congestion pictures equiv-placed early \
+        checks checks-placed ci final equiv-final signoff signoff-run own-checks FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -20,7 +21,7 @@ cases:
 
 # Bench on the RTL
 bench:
-	signoff run signoff/ldl.toml --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # Rewrite a key only when the content of its inputs changes, so that a stage reruns on
 # changed content and not on a new time stamp.
@@ -46,12 +47,13 @@ $(UNITS): $(SYNTH_DIR)/synth.v scripts/vt_mix.py
 
 # Layout stages, each from the database of the one before
 define stage
-$(FLOW_DIR)/$(1).key: $(2) flow/$(3).tcl flow/open.tcl flow/settings.tcl $(SDC) tools/tools.mk $(4) FORCE
+$(FLOW_DIR)/$(1).key: $(2) flow/$(3).tcl flow/open.tcl flow/checks.tcl flow/settings.tcl $(SDC) tools/tools.mk $(4) FORCE
 	$$(content_key)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key
 	@echo "stage: $(1)"
-	@STAGE_IN=$(2) STAGE_OUT=$(FLOW_DIR)/$(1) $$(PLACE_ROUTE) flow/$(3).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	@STAGE_IN=$(2) STAGE_OUT=$(FLOW_DIR)/$(1) timeout $(STAGE_TIMEOUT) $$(PLACE_ROUTE) flow/$(3).tcl \
+	    > $(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
@@ -67,6 +69,8 @@ $(foreach pair,$(STAGES),\
 
 floorplan: $(FLOW_DIR)/5_pdn.odb
 
+stitched: $(STITCHED).odb
+
 place: $(SYNTH_DIR)/placed.def
 
 $(SYNTH_DIR)/placed.def: $(FLOW_DIR)/11_detail.odb
@@ -78,6 +82,15 @@ congestion: $(FLOW_DIR)/11_detail.odb
 	    > $(FLOW_DIR)/12_congestion.log 2>&1 || { tail -20 $(FLOW_DIR)/12_congestion.log; exit 1; }
 	@tail -n 4 $(FLOW_DIR)/12_congestion.log
 
+# Netlist of a stage
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
+	@STAGE_IN=$< STAGE_OUT=$(FLOW_DIR)/$* $(PLACE_ROUTE) flow/netlist.tcl > $(FLOW_DIR)/$*.netlist.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$*.netlist.log; exit 1; }
+
+# Equivalence of the stitched placement and the RTL
+equiv-placed: $(STITCHED).v
+	$(EQUIVALENCE) $(SYNTH_DIR)/equiv-placed $(STITCHED).v $(FILE_LIST) $(SYNTH_DIR)/stages
+
 # Pictures of the floorplan and the placement
 pictures: $(FLOW_DIR)/pictures/5_pdn.png $(FLOW_DIR)/pictures/11_detail.png
 
@@ -86,9 +99,9 @@ $(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/pictures/$*.log 2>&1
 
-# Constraints and taps on the placed design
-early: $(SYNTH_DIR)/placed.def
-	signoff run signoff/ldl.toml --early $(SYNTH_DIR)/placed.def
+# Constraints and taps on the stitched placement
+early: $(STITCHED).odb
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(STITCHED).def --out build/signoff-early
 
 # Own checks
 checks: $(SYNTH_DIR)/placed.def
@@ -97,7 +110,73 @@ checks: $(SYNTH_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(SYNTH_DIR)/placed.def --synth $(SYNTH_DIR)/synth.v
 	python3 scripts/check_floorplan.py --def $(SYNTH_DIR)/placed.def --synth $(SYNTH_DIR)/synth.v --negative
 
-ci: model bench checks early
+checks-placed: $(STITCHED).odb
+	python3 scripts/vt_mix.py --netlist $(SYNTH_DIR)/synth.v --hier $(SYNTH_DIR)/synth_hier.v
+	python3 scripts/vt_mix.py --def $(STITCHED).def --hier $(SYNTH_DIR)/synth_hier.v --synth $(SYNTH_DIR)/synth.v
+	python3 scripts/check_floorplan.py --def $(STITCHED).def --synth $(SYNTH_DIR)/synth.v
+	python3 scripts/check_floorplan.py --def $(STITCHED).def --synth $(SYNTH_DIR)/synth.v --negative
 
-signoff:
-	signoff run signoff/ldl.toml
+# Continuous integration, one step after the other
+ci:
+	$(MAKE) model
+	$(MAKE) bench
+	$(MAKE) stitched
+	$(MAKE) equiv-placed
+	$(MAKE) early
+	$(MAKE) checks-placed
+
+# Final layout and its GDS
+final: $(SYNTH_DIR)/final.def $(SYNTH_DIR)/final.gds
+
+$(SYNTH_DIR)/final.def: $(FINAL).odb
+	cp $(FINAL).def $@
+
+$(SYNTH_DIR)/final.gds: $(SYNTH_DIR)/final.def flow/gds.py
+	@klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ > $(SYNTH_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/gds.log; exit 1; }
+	@tail -1 $(SYNTH_DIR)/gds.log
+
+# Picture of the routed design
+runs/ldl_routed.png: $(SYNTH_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/routed_picture.log 2>&1
+
+# Equivalence of the final netlist and the RTL
+equiv-final: $(FINAL).v
+	$(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
+
+# Sign-off: the whole run, then the own checks of the final layout
+signoff: final
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
+# Run each own check, and fail only on a miss that signoff/pending does not list
+# A pending row without a colon names an own check.
+OWN_CHECKS = vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree
+check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
+    --synth $(SYNTH_DIR)/synth.v
+check_floorplan = python3 scripts/check_floorplan.py --def $(SYNTH_DIR)/final.def --synth $(SYNTH_DIR)/synth.v
+check_scan_shift = tests/scan/run_scan.sh $(FINAL).v
+check_reset_rtl = tests/reset/run_reset.sh rtl
+check_reset_netlist = tests/reset/run_reset.sh netlist $(FINAL).v
+check_pivot_loop = python3 tests/unit/pivot/run.py
+check_clock_tree = CLOCK_CORNER=TT CLOCK_SDC=$(SDC) CLOCK_DEF=$(SYNTH_DIR)/final.def CLOCK_SPEF=$(FINAL).spef \
+    openroad -no_init -exit scripts/clock_tree_report.tcl
+
+own-checks: $(SYNTH_DIR)/final.def $(FINAL).v
+	@mkdir -p $(SYNTH_DIR)/own
+	@missed=""; unlisted=""; \
+	$(foreach check,$(OWN_CHECKS),\
+	    echo "own: $(check)"; \
+	    if $(check_$(check)) > $(SYNTH_DIR)/own/$(check).log 2>&1; then \
+	        echo "own: $(check) PASS"; \
+	    else \
+	        tail -5 $(SYNTH_DIR)/own/$(check).log; echo "own: $(check) FAIL, log $(SYNTH_DIR)/own/$(check).log"; \
+	        missed="$$missed $(check)"; \
+	        grep -q "^$(check)\b" signoff/pending 2>/dev/null || unlisted="$$unlisted $(check)"; \
+	    fi;) \
+	echo "own: missed:$${missed:- none}; not in signoff/pending:$${unlisted:- none}"; \
+	test -z "$$unlisted"

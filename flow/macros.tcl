@@ -74,5 +74,7 @@ foreach placement $placements {
     puts [format "macros: %s %s at %.3f %.3f" $name $orientation $x $y]
 }
 
+require_legal_macros $block
+
 write_db $stage_out.odb
 write_def $stage_out.def

@@ -44,6 +44,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+require_supplies $block
 
 write_db $stage_out.odb
 write_def $stage_out.def

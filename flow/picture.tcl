@@ -15,4 +15,14 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
+
+# Show the signal and clock routes of a routed design
+if {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)} {
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+}
 save_image -resolution 0.1 $::env(PICTURE_PNG)

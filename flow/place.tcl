@@ -47,6 +47,33 @@ foreach inst [$block getInsts] {
 }
 puts "place: $members cells of the [join $strip_units { and }] held in the strip"
 
+# Keep the middle of each bank channel free of cells
+# Only the strips along the banks' pin edges take cells, for the wrappers' registers, so that
+# the channel is left to the wires that climb from the strip to the pins.
+if {$channel_open > 0} {
+    set banks [lsort -integer -index 0 [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }]]
+    foreach {west east} {0 1 2 3} {
+        set low [expr {[lindex $banks $west 1] + round($channel_open * $dbu)}]
+        set high [expr {[lindex $banks $east 0] - round($channel_open * $dbu)}]
+        if {$high > $low} {
+            set blockage [odb::dbBlockage_create $block $low [lindex $banks $west 2] $high [lindex $banks $west 3]]
+            puts [format "place: channel kept free from %.2f to %.2f um" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+        }
+    }
+}
+
+# Thin out the cells at the south-east corner of the wall
+# The egress traffic enters the strip there, and the router could not close that corner at
+# the full placement density.
+lassign $corner_relief west east south north density
+set wall_east_um [expr {$wall_east / double($dbu)}]
+set wall_south_um [expr {$wall_south / double($dbu)}]
+create_blockage -region [list [expr {$wall_east_um - $west}] [expr {$wall_south_um - $south}] \
+    [expr {$wall_east_um + $east}] [expr {$wall_south_um + $north}]] -max_density $density
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

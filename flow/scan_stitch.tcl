@@ -121,6 +121,11 @@ dict for {chain flops} $chains {
     puts "scan stitch: chain $chain holds [llength $flops] flops, last [[lindex $flops end] getName]"
 }
 
+# Check the stitched design before timing it
+require_constrained
+require_supplies $block
+require_legal_macros $block
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -74,6 +74,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
+require_supplies $block
 puts "scan swap: $swapped flops now scan flops"
 
 write_db $stage_out.odb

@@ -6,11 +6,21 @@ export SDC = constraints/ldl_func.sdc
 export UNITS = $(SYNTH_DIR)/units.tsv
 
 SYNTH_DIR = build/ldl
-FLOW_DIR = build/flow
+FLOW_DIR ?= build/flow
 FILE_LIST = rtl/ldl_files.f
 RTL_FILES = $(shell sed -e 's|//.*||' $(FILE_LIST))
 
 # Stages in order: name, script
 STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_taps:taps 5_pdn:pdn \
          6_scan_swap:scan_swap 7_vt_plan:vt_plan 8_place:place 9_scan_stitch:scan_stitch 10_repair:repair \
-         11_detail:detail
+         11_detail:detail 12_cts:cts 13_global_route:global_route 14_detail_route:detail_route \
+         15_fill:finish 16_eco:eco
+STITCHED = $(FLOW_DIR)/9_scan_stitch
+FINAL = $(FLOW_DIR)/16_eco
+
+# Longest run of one stage, in seconds, after which it counts as failed
+STAGE_TIMEOUT = 7200
+
+# Sign-off runs
+SIGNOFF_CONFIG = signoff/ldl.toml
+SIGNOFF_THREADS = 4

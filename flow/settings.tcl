@@ -43,22 +43,59 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.300}
-set m6_strap {0.288 5.4 0.513}
+set m6_strap {0.288 10.8 0.513}
 set m7_strap {0.544 10.8 1.0}
 set m6_m7_cut_pitch {0.08 0.08}
 
 # Placement
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.
 set place_density 0.65
+set channel_open 6.0
+# West, east, south and north reach from the wall's south-east corner in um, and the highest
+# density in percent.
+set corner_relief {10.0 30.0 12.0 6.0 40}
 set strip_units {lanes pivot}
-set strip_margins {20.0 60.0}
+set strip_margins {40.0 40.0}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Clock tree
+# Times are in ps. The SRAMs are clocked ahead of the registers to spare hold buffers at their
+# inputs and give their read paths time.
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 80
+set clock_max_slew 50
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set sram_clock_lead 30
+set sram_lead_tolerance 8
+set sram_tap_reserve 15
+set sram_clock_buffer BUFx6f_ASAP7_75t_R
+set sram_delay_buffer BUFx2_ASAP7_75t_R
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_step 15
+
+# Repair
+set setup_margin 0
+set hold_margin 10
+
 # Routing
 set route_adjustment 0.25
+set route_iterations 64
+set route_continuations 3
+
+# Fill and ECO
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set eco_hold_margin 5
 
 # Scan
 set scan_chains 8
 set cfg_chain 7
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Trial settings, for runs outside the make flow
+if {[info exists ::env(TRIAL_SETTINGS)]} {
+    source $::env(TRIAL_SETTINGS)
+}
