@@ -319,4 +319,46 @@ east of the wall under the egress pins. The index SRAM and the control sit in
 the west region, and the CSRs in the south-west corner by the AXI4-Lite pins.
 The descriptor bus enters on the west edge in a band centred on the die's
 mid-height, leaves at the same positions on the east edge, and is routed on
-M6. The sizes derived from the first synthesis are in runs/.
+M6.
+
+The sizes below are derived from the synthesized netlist at LANES = 2 (68,570
+cells, 9,595 um2 of cells and 7,374 um2 of macros), and the flow recomputes
+them from every synthesis.
+
+============================  ===================  ==========================
+Size                          Value                Reason
+============================  ===================  ==========================
+Die and core                  223.830 x 140.400 um 54% utilization, 1.6:1,
+                                                   whole rows
+Bank wall                     106.88 um            four 16.72 um banks and
+                                                   two 20 um channels
+Pin keep-out                  1.08 um              five buffers an input
+South strip                   56.4 um tall         die height less the banks
+Lane strip                    wall + 20 um west    lanes and pivot at about
+                              and 60 um east       50% density
+Descriptor band               30 um at mid-height  289 pins on M4 and M6
+Region density limit          70%                  checked in CI
+============================  ===================  ==========================
+
+The bank interface stays in the south strip next to the lanes rather than in
+the channels between the banks, because its traffic to the egress, index and
+control units would otherwise cross the bank wall, where M6 is the only free
+horizontal layer, and the trial route of that arrangement overflowed
+(runs/placement-1.rst).
+
+Lane count
+----------
+
+The first synthesis gave 68,689, 74,584 and 80,436 cells at LANES = 2, 3 and
+4 (runs/size.rst), about 10% more once placed. LANES = 2 comes nearest the
+planned 50,000 placed cells, so it is set. One 6x6 update then takes 108
+cycles, 216 lane cycles as at three lanes. The index unit's target map, the
+bank interface's operand registers and the egress queues are each two to six
+times their planned size, and they are where area would be taken next.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 39ddc42, with LANES = 2 and an outline of
+223.830 x 140.400 um (31,426 um2). A later RTL change needs a reason from a
+report, a review or a failing test.
