@@ -138,7 +138,7 @@ $(SYNTH_DIR)/final.gds: $(SYNTH_DIR)/final.def flow/gds.py
 
 # Picture of the routed design
 runs/ldl_routed.png: $(SYNTH_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/routed_picture.log 2>&1
 
 # Equivalence of the final netlist and the RTL
@@ -155,7 +155,8 @@ signoff-run:
 
 # Run each own check, and fail only on a miss that signoff/pending does not list
 # A pending row without a colon names an own check.
-OWN_CHECKS = vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree
+OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree
+check_equiv_final = $(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
 check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
     --synth $(SYNTH_DIR)/synth.v
 check_floorplan = python3 scripts/check_floorplan.py --def $(SYNTH_DIR)/final.def --synth $(SYNTH_DIR)/synth.v

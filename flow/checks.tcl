@@ -90,3 +90,20 @@ proc require_legal_placement {} {
     require_silent "check_placement" { check_placement -verbose }
     puts "check: placement is legal"
 }
+
+# Count the violations in the router's report
+proc route_violations {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Stop on a route that did not close
+proc require_clean_route {report} {
+    set violations [route_violations $report]
+    if {$violations > 0} {
+        error "route: $violations violations left, listed in $report"
+    }
+    puts "check: the route has no violations"
+}

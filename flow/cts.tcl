@@ -27,7 +27,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
-# Find each net of a tree, with its driver, from the clock port down
+# Find each net of a tree, with its driver, from the clock port down through buffers
+# The walk stops at clock gates and inverters, so that an SRAM is never hung on a gated or
+# inverted branch.
 proc tree_nets {block port} {
     set found {}
     set queue [list [[$block findBTerm $port] getNet]]
@@ -45,7 +47,7 @@ proc tree_nets {block port} {
         dict set found [$net getName] [list $net $driver $loads]
         foreach iterm $loads {
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }

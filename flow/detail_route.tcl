@@ -7,14 +7,6 @@ source flow/open.tcl
 # Read the guides of the global route
 read_guides [file rootname $stage_in].guide
 
-# Count the violations in the router's report
-proc route_violations {report} {
-    set handle [open $report]
-    set count [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-    return $count
-}
-
 # Route, and go on from the wires while the count of violations falls
 detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations [route_violations $stage_out.drc.rpt]
@@ -42,8 +34,4 @@ puts "route: $antennas nets break an antenna rule"
 write_db $stage_out.odb
 write_def $stage_out.def
 
-# Stop the flow on a route that did not close
-set violations [route_violations $stage_out.drc.rpt]
-if {$violations > 0} {
-    error "route: $violations violations left"
-}
+require_clean_route $stage_out.drc.rpt

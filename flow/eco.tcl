@@ -12,20 +12,58 @@ foreach corner $corners {
 read_constraints $::env(SDC)
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "eco: worst setup slack %.1f ps, hold %.1f ps before" $setup $hold]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set over [regexp -all {VIOLATED} $limits]
+puts [format "eco: worst setup slack %.1f ps, hold %.1f ps, %d pins over a slew or load limit before" \
+          $setup $hold $over]
+
+# Find the clock buffers that drive too slow an edge into their registers
+# Sign-off holds register clock pins to a tighter slew at the typical corner than Liberty does,
+# and the tree builder eased its aim where rows were full. The limit here is at the slow corner.
+set clock_pin_slew 70
+set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set_max_transition $clock_pin_slew -clock_path [all_clocks]
+with_output_to_variable clock_limits {report_check_types -max_slew -violators}
+set slow_drivers {}
+foreach line [split $clock_limits "\n"] {
+    if {![regexp {^(\S+)/CLK\s.*VIOLATED} $line -> register]} continue
+    set inst [$block findInst [string map {[ {\[} ] {\]}} $register]]
+    if {$inst eq "NULL"} { set inst [$block findInst $register] }
+    if {$inst eq "NULL"} { error "eco: no instance $register" }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { dict set slow_drivers [[$iterm getInst] getName] 1 }
+    }
+}
+puts "eco: [dict size $slow_drivers] clock buffers drive register pins slower than $clock_pin_slew ps"
+set_max_transition 320 -clock_path [all_clocks]
 
 # Repair what misses, moving only the cells that change
 # Unchanged cells are locked through detailed placement and the routes of the nets that the
 # repair touched are redone in an incremental route.
-if {$setup < 0 || $hold < 0} {
+if {$setup < $setup_margin || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} { dict set before [$inst getName] [[$inst getMaster] getName] }
     }
     global_route -start_incremental
-    if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin }
-    if {$hold < 0} { repair_timing -hold -hold_margin $eco_hold_margin }
+
+    # Give each slow clock buffer the next size up
+    dict for {name -} $slow_drivers {
+        set inst [$block findInst $name]
+        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$size >= 0 && $size + 1 < [llength $clock_sizes]} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        }
+    }
+
+    # Repair slew, load, setup and hold
+    # Slew and load keep a margin, because sign-off extracts the wires again and the ones
+    # repaired without it stayed over their limit there.
+    set eco_limit_margin 15
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+    if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
     set locked {}
     dict for {name master} $before {
         set inst [$block findInst $name]
@@ -40,6 +78,17 @@ if {$setup < 0 || $hold < 0} {
     }
     global_route -end_incremental
     detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set violations [route_violations $stage_out.drc.rpt]
+    for {set call 1} {$call <= $route_continuations && $violations > 0} {incr call} {
+        puts "eco: $violations violations left, routing on"
+        detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
+        set left [route_violations $stage_out.drc.rpt]
+        if {$left >= $violations} {
+            set violations $left
+            break
+        }
+        set violations $left
+    }
     filler_placement $fill_cells
     global_connect
     require_legal_placement
@@ -48,6 +97,9 @@ if {$setup < 0 || $hold < 0} {
 
 write_db $stage_out.odb
 write_def $stage_out.def
+if {[file exists $stage_out.drc.rpt]} {
+    require_clean_route $stage_out.drc.rpt
+}
 
 # Extract the result and report it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -19,7 +19,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_out.congestion.rpt
 require_legal_placement

@@ -10,19 +10,21 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros, pins and blockages without the grid's wires
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
+# Show cells, macros and pins without the grid's wires
+# Display settings are passed to save_image, because a session without a window takes no
+# other display commands.
+set options {{Layers/* false} {Nets/* false} {Instances/* true} {Misc/Regions false}}
 
 # Show the signal and clock routes of a routed design
 if {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)} {
-    foreach layer {M2 M3 M4 M5 M6 M7} {
-        gui::set_display_controls "Layers/$layer" visible true
+    foreach layer {M2 M3 M4 M5 M6} {
+        lappend options [list Layers/$layer true]
     }
-    gui::set_display_controls "Nets/Signal" visible true
-    gui::set_display_controls "Nets/Clock" visible true
-    gui::set_display_controls "Instances/Physical/*" visible false
+    lappend options {Nets/Signal true} {Nets/Clock true} {Instances/Physical/* false}
 }
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set display {}
+foreach option $options {
+    lappend display -display_option $option
+}
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$display $::env(PICTURE_PNG)

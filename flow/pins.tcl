@@ -54,7 +54,19 @@ set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg
 lassign $south_scan scan_start scan_end
 set_io_pin_constraint -pin_names [get_ports {scan_*}] \
     -region [format "bottom:%.3f-%.3f" [expr {$scan_start * $die_width}] [expr {$scan_end * $die_width}]]
-place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -exclude left:* -exclude right:*
+# Keep the north and south pins off the M5 straps
+# Each strap lands on the edge rows with a via stack through M3, which a pin there would short.
+lassign $m5_strap width pitch offset
+set excluded {}
+for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch / 2}]} {
+    set low [expr {max(0.0, $x - $width / 2 - $strap_clearance)}]
+    set high [expr {min($die_width, $x + $width / 2 + $strap_clearance)}]
+    foreach edge {top bottom} {
+        lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+}
+place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -exclude left:* -exclude right:* \
+    {*}$excluded -min_distance $pin_spacing -min_distance_in_tracks
 
 write_db $stage_out.odb
 write_def $stage_out.def

@@ -65,16 +65,12 @@ if {$channel_open > 0} {
     }
 }
 
-# Thin out the cells at the south-east corner of the wall
-# The egress traffic enters the strip there, and the router could not close that corner at
-# the full placement density.
-lassign $corner_relief west east south north density
-set wall_east_um [expr {$wall_east / double($dbu)}]
-set wall_south_um [expr {$wall_south / double($dbu)}]
-create_blockage -region [list [expr {$wall_east_um - $west}] [expr {$wall_south_um - $south}] \
-    [expr {$wall_east_um + $east}] [expr {$wall_south_um + $north}]] -max_density $density
-
+# Pad the cells in global placement alone, to spread their pins for the router
+if {$place_padding > 0} {
+    set_placement_padding -global -left $place_padding -right $place_padding
+}
 global_placement -timing_driven -routability_driven -density $place_density
+set_placement_padding -global -left 0 -right 0
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -31,7 +31,10 @@ set pin_keepout 1.08
 set descriptor_band 30.0
 set descriptor_layers {M4 M6}
 set edge_hor_layer M4
-set edge_ver_layer M5
+# Pins on the north and south edges stand on M3, because M5 carries straps up to the edge.
+set edge_ver_layer M3
+set pin_spacing 2
+set strap_clearance 0.2
 set south_cfg_end 0.35
 set south_clock_half 8.0
 set south_scan {0.55 0.85}
@@ -51,9 +54,7 @@ set m6_m7_cut_pitch {0.08 0.08}
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.
 set place_density 0.65
 set channel_open 6.0
-# West, east, south and north reach from the wall's south-east corner in um, and the highest
-# density in percent.
-set corner_relief {10.0 30.0 12.0 6.0 40}
+set place_padding 1
 set strip_units {lanes pivot}
 set strip_margins {40.0 40.0}
 set signal_layers M2-M7
@@ -78,7 +79,7 @@ set clock_balance_step 15
 
 # Repair
 set setup_margin 0
-set hold_margin 10
+set hold_margin 3
 
 # Routing
 set route_adjustment 0.25

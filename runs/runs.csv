@@ -9,3 +9,13 @@ place-f,164f4dbdaa4a,3,detailed placement,61.56,0.00,33.84,20720,,19772,81248,la
 place-e,164f4dbdaa4a,3,detailed placement,20.55,0.00,41.22,30,,19619,81854,lanes and pivot in the widened strip
 place-e2,164f4dbdaa4a,3,detailed placement,55.38,0.00,41.89,0,,19619,81723,as place-e with the M6 straps taken out of the descriptor band (adopted)
 place-g,0153f261d2b3,3,detailed placement,76.03,0.00,16.90,0,,19813,81504,place-e2 settings on later RTL
+route-a,00c1c84f4048,2,global route,,,,13,,19030,77997,LANES=2 with the first placement's settings; first global route stopped on overflow
+route-b,00c1c84f4048,2,global route,,,,152,,,,layer adjustment 0.10; overflow after the repairs at global route
+route-c,00c1c84f4048,2,global route,,,,205,,,,as route-b with placement density 0.55
+route-d,00c1c84f4048,2,detailed route,-82.39,,10.28,0,6266,19316,,as route-b with the middle 8 um of each bank channel kept free; route stopped after 7 rounds
+route-e,00c1c84f4048,2,detailed route,-42.11,,-14.68,1,144,19367,,strip widened 40 um each side; layer adjustment 0.25; route stopped by hand
+route-f,00c1c84f4048,2,detailed route,-55.92,,10.08,0,141,19228,80491,as route-e with M6 straps at 10.8 um; routed and extracted +20.99 setup +10.40 hold
+route-g,00c1c84f4048,2,detailed route,-82.42,,2.67,0,70,19188,,as route-f with a hold margin of 3 ps
+route-h,00c1c84f4048,2,global route,-108.75,-137.31,4.34,0,,19316,80491,as route-g with one site of padding in global placement and edge pins on M3 clear of the M5 straps
+route-h,00c1c84f4048,2,fill,46.12,0.00,6.92,0,0,19316,80491,detailed route closed; extracted wires
+route-h,00c1c84f4048,2,eco,47.18,0.00,3.36,0,0,19320,80509,33 clock buffers sized up; slew repair; adopted

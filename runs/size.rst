@@ -74,7 +74,8 @@ Bank channel                    20 um       bank interface registers of each pai
 Staging channel                 10 um       write and read registers of the pair
 Pin keep-out                    1.08 um     five BUFx2 a macro input at 65% density
 South strip under the wall      58.56 um    die height less the 84 um banks
-Lane strip                      186.88 um   wall widened 20 um west and 60 um east
+Lane strip                      186.88 um   wall widened 40 um on each side
+Free middle of a bank channel   8 um        channel less 6 um along each pin edge
 Descriptor band                 30 um       289 pins on alternate M4 and M6 tracks
 ==============================  ==========  =========================================
 
@@ -87,6 +88,8 @@ The lanes and the pivot (5,310 um2 placed) fill the lane strip of
 10,944 um2 to 49%. The south-west corner west of the strip is left to the CSRs
 and the units of the west region.
 
-The power grid uses M5 straps at 5.4 um, M6 straps at 5.4 um that skip the
+The power grid uses M5 straps at 5.4 um, M6 straps at 10.8 um that skip the
 descriptor band, and M7 straps of 0.544 um at 10.8 um as the block's supply
-pins.
+pins. The widths of the strip split, the free channel middle and the M6 pitch
+were set at the first route (First route of the whole top, section Congestion), where the
+first placement's values did not route.

@@ -34,6 +34,19 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "both resets enter two-flop synchronizers on their own clocks"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "both resets are held high during shift and still enter only the first stage of their own synchronizers"
+
+# Every register field lies in bits 8:0, and byte strobes are ignored (interface notes, Registers).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb"]
+reason = "register fields end at bit 8 and every write is a whole register, so these bits are never read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
