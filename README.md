@@ -18,42 +18,47 @@ doc/interface.rst, and the review table is doc/design_review.rst.
 
 ## Targets and results
 
-Figures come from the commits named in the last column; "bench" is the
-sign-off command's bench run, "placed" the LANES = 2 layout at detailed
-placement with ideal clocks, both on the RTL of commit 39ddc42. The SRAM
-macros have typical timing views only, so every timing figure is an estimate.
+The figures below come from the sign-off command's whole run on the routed
+layout of flow commit be907e9 (RTL commit 39ddc42, LANES = 2; runs/signoff.rst),
+unless the source column says otherwise. The SRAM macros have typical timing
+views only, so every timing figure that touches them is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact with the model | 34 cases pass, 11 bench runs | bench, 500ad49 |
+| Function | bit-exact with the model | 34 cases, 11 bench runs pass on the RTL | sign-off bench |
 | Throughput | 216 lane cycles a 6x6 update | 108 cycles at 2 lanes (216) | bench workload |
 | Pivot loop | at most 13 cycles | 11 cycles | tests/unit/pivot |
 | Coverage | 90% lines and branches | 99.2% lines, 97.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
-| Size | about 50,000 cells | 68,570 synthesized | runs/size.rst, CI run of 103ce0c |
-| Setup at SS, func | 1,072 ps, WNS >= -54 ps placed | +36 ps placed, -82 ps at global route | build stages 11 and 13 |
-| Hold | >= 0 | +17 ps placed, +2.7 ps at global route | same |
+| Size | about 50,000 cells | 68,563 synthesized, about 80,500 placed | sign-off size, runs/route-1.rst |
+| Setup, every mode and corner | slack >= 0 at 1,072 ps | +77.6 ps | sign-off slack |
+| Hold, every mode and corner | slack >= 0 | +4.1 ps | sign-off slack |
 | Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 1.9%, RVT 92.6% at placement | scripts/vt_mix.py |
 | Outline | 1.6:1, 54% | 223.83 x 140.40 um, 54.0% | scripts/check_floorplan.py |
-| Scan | 8 chains | 7 x 2,100 and 120 flops, flush passes | tests/scan |
-| Equivalence | netlist equals RTL | equivalent at placement | CI run of 103ce0c |
-| Routing, DRC, LVS, IR drop, power | clean, 3% drop | not finished | see Status |
+| Routing, DRC, LVS | clean | clean | sign-off routing, drc, lvs |
+| Gate simulation, equivalence | pass | fail: two banks clocked from a gated branch | runs/signoff.rst |
+| Port skew, slew | 53.6 ps, 0.32 ns | 69 ps, 0.393 ns (9 pins) | sign-off clocks, electrical |
+| Power, IR drop | 3% a rail | not measured (workload fails on the netlist) | sign-off power, ir |
 
 ## Status
 
-Closed: the specification, the model, the full RTL at LANES = 2, the bench
-with coverage and mutants, the constraints for both modes, and the flow
-through detailed placement, where timing meets at the slow corner. CI runs
-the bench, coverage, mutants, the flow through placement, the equivalence
-check, the early sign-off run and the floorplan and Vt checks in about 11
-minutes (runs/ci.rst).
+The design is not signed off. The whole sign-off run ended SIGNOFF FAIL, and
+every miss stands in signoff/pending with its figure.
 
-Open: the clock tree, routing and GDS stages exist, but the routed design is
-not clean yet. After the clock tree the slow corner misses by about 80 ps at
-global route, and detailed routing still ends with about a hundred router
-violations, so the whole sign-off run has not been made and the design is
-not signed off. signoff/pending is still to be written from that run. The
-cell count is well over the planned 50,000 (doc/plan.rst, Lane count).
+Closed: the specification, the model, the full RTL at LANES = 2 (frozen at
+39ddc42), the bench with coverage and mutants, the constraints for both
+modes, and the layout to a routed, filled GDS with no router violation, DRC
+and LVS clean, meeting setup and hold in every mode and corner. CI runs the
+bench, coverage, mutants, the flow through placement and scan stitch, the
+equivalence check, the early sign-off run and the floorplan and Vt checks in
+about 13 minutes (runs/ci.rst).
+
+Open, in order: the clock tree stage clocks two factor banks from a gated
+branch of the tree, which breaks gate simulation, equivalence, power and IR
+drop (runs/signoff.rst gives the fix, which has not been run yet); the port
+register skew and nine slew misses; the own checks on the final layout; the
+record of the sign-off figures; and the cell count, well over the planned
+50,000 (doc/plan.rst, Lane count).
 
 ## Using the repository
 
