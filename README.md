@@ -8,9 +8,9 @@ multiply-add lanes, a pivot unit with a faithful reciprocal, and seven SRAM
 macros. It is one flat block, `ldl`, on ASAP7 at 933 MHz (`clk_core`), with
 AXI4-Lite configuration on `clk_cfg` at half that rate.
 
-![Routed trial layout](runs/ldl_routed.png)
+![Routed layout](runs/ldl_routed.png)
 
-The picture is a routed trial of the LANES = 2 design (flow variant e4), with
+The picture is the routed LANES = 2 layout of run route-h, with
 signal wires on M2 to M6 shown.
 
 The specification is doc/plan.rst, the ports and registers are in
