@@ -38,6 +38,8 @@ Unconstrained endpoints                output delay of ``irq`` removed       The
 Macro legality                         bank 1 moved onto bank 0              macros u_bank1.u_ram and u_bank0.u_ram overlap
 Supply pins                            VDD of one cell disconnected          1 supply pins unconnected
 Equivalence                            one AND2 changed to an OR2            exit 2 (no answer) after 13 min
+Equivalence, final netlist             two SRAMs clocked from a gated        NOT-EQUIVALENT (exit 1) after 2 min 19 s
+                                       branch of the tree
 =====================================  ====================================  =================================================
 
 The fast SIMPLE libraries of the kit lack some XNOR and XOR arcs, and the
@@ -45,6 +47,8 @@ timer warns about them (STA-1122) whenever the fast corner is loaded. That one
 message is tolerated by the fatal SDC read, every other warning stops the
 stage.
 
-The equivalence check passes in under a minute, but a faulty netlist runs to
-the check's time budget before it gives up, so a CI run with a broken netlist
-takes up to 30 minutes longer.
+The equivalence check passes in under a minute, but a faulty netlist can run
+to the check's time budget before it gives up, so a CI run with a broken
+netlist takes up to 30 minutes longer. The second equivalence fault was a real
+one of the clock tree stage (First route of the whole top, section Clock
+tree), and it is why ``make signoff`` also proves the final netlist.
