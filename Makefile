@@ -143,12 +143,11 @@ runs/ldl_routed.png: $(SYNTH_DIR)/final.def flow/picture.tcl
 
 # Equivalence of the final netlist and the RTL
 equiv-final: $(FINAL).v
-	$(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
+	$(check_equiv_final)
 
-# Sign-off: the whole run, then the own checks of the final layout
+# Sign-off: the whole run, then the own checks of the final layout, each run whatever the other gives
 signoff: final
-	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	@status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)

@@ -40,7 +40,8 @@ set_max_transition 320 -clock_path [all_clocks]
 # Repair what misses, moving only the cells that change
 # Unchanged cells are locked through detailed placement and the routes of the nets that the
 # repair touched are redone in an incremental route.
-if {$setup < $setup_margin || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0} {
+set rerouted [expr {$setup < $setup_margin || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0}]
+if {$rerouted} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -97,7 +98,7 @@ if {$setup < $setup_margin || $hold < $eco_hold_margin || $over > 0 || [dict siz
 
 write_db $stage_out.odb
 write_def $stage_out.def
-if {[file exists $stage_out.drc.rpt]} {
+if {$rerouted} {
     require_clean_route $stage_out.drc.rpt
 }
 

@@ -1,24 +1,28 @@
 Continuous integration path
 ===========================
 
-``make ci`` runs the model tests, the bench under sign-off, the layout through
-the scan stitch, the equivalence of the stitched netlist with the RTL, the
-early sign-off run on the stitched DEF and the Vt mix and floorplan checks, in
-that order, and stops at the first failure. It was measured from an empty
-build folder, in a copy of the work tree with an empty ``HOME`` and no
-``../shared``, through ``bash .ci/run``, on the LANES = 3 RTL.
+``make ci`` runs the model tests, the bench under sign-off (with coverage and
+mutants), the layout through the scan stitch, the equivalence of the
+stitched netlist with the RTL, the early sign-off run on the stitched DEF and
+the Vt mix and floorplan checks, in that order, and stops at the first
+failure. It was measured from an empty build folder, in a copy of the work
+tree with an empty ``HOME`` and no ``../shared``, through ``bash .ci/run``,
+first on the LANES = 3 RTL with the bench alone and then on the LANES = 2 RTL
+with the final flow.
 
-===========================  ==========  ==========================================
-Step                         Wall time   Result
-===========================  ==========  ==========================================
-Model tests                  13 s        156 passed
-Bench (lock, design, bench)  35 s        lock N/A without ../shared, bench 5 of 5
-Synthesis to scan stitch     45 s        74,400 synthesized cells, 8 chains
-Equivalence                  18 s        equivalent, mode replace
-Early sign-off               3 min 25 s  SIGNOFF PARTIAL, sdc 21 of 21
-Vt mix and floorplan         12 s        both pass, 2 of 2 planted faults caught
-Whole ``make ci``            6 min 35 s  pass
-===========================  ==========  ==========================================
+===========================  ===========  ===========  ===============================
+Step                         LANES = 3    LANES = 2    Result at LANES = 2
+===========================  ===========  ===========  ===============================
+Model tests                  13 s         13 s         156 passed
+Bench step                   35 s         8 min 20 s   bench 15 of 15, coverage,
+                                                       mutants pass, lock N/A
+Synthesis to scan stitch     45 s         1 min        8 chains, 14,800 flops
+Equivalence                  18 s         1 min        equivalent, mode replace
+Early sign-off               3 min 25 s   3 min 45 s   SIGNOFF PARTIAL, sdc 21 of 21
+Vt mix and floorplan         12 s         12 s         both pass, 2 of 2 planted
+                                                       faults caught
+Whole ``make ci``            6 min 35 s   13 min 27 s  pass
+===========================  ===========  ===========  ===============================
 
 Nothing in the path reads ``HOME`` or ``../shared``. The lock check has
 nothing to compare without ``../shared/lock`` and reports N/A, which does not

@@ -18,4 +18,7 @@ route-f,00c1c84f4048,2,detailed route,-55.92,,10.08,0,141,19228,80491,as route-e
 route-g,00c1c84f4048,2,detailed route,-82.42,,2.67,0,70,19188,,as route-f with a hold margin of 3 ps
 route-h,00c1c84f4048,2,global route,-108.75,-137.31,4.34,0,,19316,80491,as route-g with one site of padding in global placement and edge pins on M3 clear of the M5 straps
 route-h,00c1c84f4048,2,fill,46.12,0.00,6.92,0,0,19316,80491,detailed route closed; extracted wires
-route-h,00c1c84f4048,2,eco,47.18,0.00,3.36,0,0,19320,80509,33 clock buffers sized up; slew repair; adopted
+route-h,00c1c84f4048,2,eco,47.18,0.00,3.36,0,0,19320,80509,33 clock buffers sized up; slew repair; two SRAMs clocked from the gated descriptor branch (not equivalent)
+route-i,00c1c84f4048,2,global route,-63.40,-582.52,9.15,0,,19299,80896,as route-h with the SRAM taps kept off gated branches
+route-i,00c1c84f4048,2,fill,8.63,0.00,9.97,0,0,19299,80896,detailed route closed; extracted wires
+route-i,00c1c84f4048,2,eco,5.92,0.00,2.58,0,0,19303,80922,28 clock buffers sized up; slew repair with 15% margin; adopted

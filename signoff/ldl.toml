@@ -10,7 +10,7 @@ gds = "build/ldl/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ldl_func.sdc"]
+sdc = ["constraints/ldl_func.sdc", "constraints/ldl_func_signoff.sdc"]
 
 [[mode]]
 name = "shift"
