@@ -75,3 +75,8 @@ output_ns = [0.0, 1.070]
 figure = "update_fma_cycles"
 value = "bench_update_cycles * bench_lanes"
 max = 216
+
+# Outline at RTL freeze: 223.830 x 140.400 um, 1.6:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31426
