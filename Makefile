@@ -2,6 +2,7 @@
 
 include flow/settings.mk
 include tools/tools.mk
+-include flow/views.mk flow/handoff.mk flow/equiv.mk
 
 SHELL = /bin/bash
 .PHONY: all model cases bench synth floorplan stitched place congestion pictures equiv-placed early \

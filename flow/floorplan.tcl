@@ -2,7 +2,11 @@
 
 source flow/open.tcl
 
-# Measure the cells and macros
+# The outline is fixed at RTL freeze (doc/plan.rst, Floorplan), so that a later netlist
+# change cannot move it. It is given in rows and sites, and checked against the cell and
+# macro area that it must hold.
+set width [expr {$outline_sites * $site_width}]
+set height [expr {$outline_rows * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -14,17 +18,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Size the outline on whole rows and sites
-# Rows come in eights, so that the height is a multiple of the M4 pitch as well and a macro
-# flush with the north edge keeps its pins on tracks.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {8 * round(sqrt($core_area / $aspect) / $row_height / 8)}]
-set height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $height / $site_width)}]
-set width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um (%d rows of %d sites)" \
-          $cell_area $macro_area $width $height $rows $sites]
+set fill [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
+          $cell_area $macro_area $width $height $outline_rows $outline_sites [expr {100 * $fill}]]
+if {$fill > $utilization_max} {
+    error [format "floorplan: utilization %.1f%% is over %.1f%% in the frozen outline" \
+               [expr {100 * $fill}] [expr {100 * $utilization_max}]]
+}
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 

@@ -13,9 +13,12 @@ set barred_cells {
 }
 
 # Floorplan
-# Utilization counts the macros with the synthesized cells. Aspect is width over height.
-set utilization 0.54
-set aspect 1.6
+# The outline is fixed at RTL freeze: 4,145 sites of 0.054 um by 520 rows of 0.270 um,
+# 223.830 x 140.400 um (doc/plan.rst, Floorplan). Utilization counts the macros with the
+# synthesized cells; the stage stops if the netlist would fill more than the limit.
+set outline_sites 4145
+set outline_rows 520
+set utilization_max 0.60
 
 # Macros
 # Each pair of banks faces a channel that holds its bank interface registers.

@@ -200,19 +200,21 @@ def pin_edge(master, orientation, pins, width):
 def check_outline(report, design, sizes, settings, synth_cells, units):
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / units, (y1 - y0) / units
-    aspect = float(settings["aspect"])
-    report.result("aspect", width > height and abs(width / height - aspect) <= 0.02 * aspect,
-                  f"{width:.3f} x {height:.3f} um, {width / height:.3f}:1 east-west (target {aspect}:1)")
+    sites, rows = int(settings["outline_sites"]), int(settings["outline_rows"])
+    frozen_width, frozen_height = sites * float(settings["site_width"]), rows * float(settings["row_height"])
+    report.result("outline", abs(width - frozen_width) < 0.0005 and abs(height - frozen_height) < 0.0005,
+                  f"{width:.3f} x {height:.3f} um = {width * height:.0f} um2, {width / height:.3f}:1 east-west"
+                  f" (frozen {frozen_width:.3f} x {frozen_height:.3f} um)")
     missing = sorted({cell for cell in synth_cells if cell not in sizes})
     if missing:
         raise CheckError(f"no LEF size for {missing[0]}")
     cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell in synth_cells if not cell.startswith("fakeram"))
     macro_area = sum(sizes[cell][0] * sizes[cell][1] for cell in synth_cells if cell.startswith("fakeram"))
-    target = float(settings["utilization"])
+    limit = float(settings["utilization_max"])
     utilization = (cell_area + macro_area) / (width * height)
-    report.result("utilization", abs(utilization - target) <= 0.005,
+    report.result("utilization", utilization <= limit,
                   f"{100 * utilization:.1f}% of the core from synthesis ({cell_area:.0f} um2 cells,"
-                  f" {macro_area:.0f} um2 macros; target {100 * target:.0f}%)")
+                  f" {macro_area:.0f} um2 macros; limit {100 * limit:.0f}%)")
     placed = 0.0
     for master, *_ in design["components"].values():
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
@@ -500,13 +502,19 @@ def move_pin(text):
                   count=1, flags=re.S)
 
 
+def widen_die(text):
+    return re.sub(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;",
+                  lambda m: f"DIEAREA ( {m[1]} {m[2]} ) ( {int(m[3]) + 1080} {m[4]} ) ;", text, count=1, flags=re.M)
+
+
 def negative(args):
     """Mutate the DEF in ways that the check must catch."""
     import tempfile
     text = open(args.layout).read()
     failures = 0
     for name, mutate, check in (("bank0 in R180", flip_macro, "orientation"),
-                                ("desc_out_valid on the west edge", move_pin, "pin sides")):
+                                ("desc_out_valid on the west edge", move_pin, "pin sides"),
+                                ("a die 1.08 um wider", widen_die, "outline")):
         bad = mutate(text)
         if bad == text:
             print(f"check_floorplan: FAIL, could not plant {name}")
@@ -523,7 +531,7 @@ def negative(args):
         caught = check in report.failed_names
         print(f"check_floorplan: {name} {'caught by' if caught else 'MISSED by'} the {check} check")
         failures += not caught
-    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {2 - failures} of 2 planted faults caught")
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {3 - failures} of 3 planted faults caught")
     return 1 if failures else 0
 
 
