@@ -15,21 +15,25 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m5_strap width pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset
 
-# Leave the descriptor band free of M6 straps
-# Straps are laid south and north of the band in two runs that keep the same pitch. A strap
-# count there counts pairs of VDD and VSS.
-set die [$block getDieArea]
-set die_height [expr {[$die dy] / double($dbu)}]
-set band_low [expr {$die_height / 2 - $descriptor_band / 2}]
-set band_high [expr {$die_height / 2 + $descriptor_band / 2}]
-lassign $m6_strap width pitch offset
-set south_pairs [expr {int(floor(($band_low - $offset - $pitch / 2 - $width) / $pitch)) + 1}]
-set north_offset [expr {$offset + $pitch * ceil(($band_high - $offset) / $pitch)}]
-set north_pairs [expr {int(floor(($die_height - $north_offset - $pitch / 2 - $width) / $pitch)) + 1}]
-add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset -number_of_straps $south_pairs
-add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $north_offset -number_of_straps $north_pairs
-lassign $m7_strap width pitch offset
-add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset
+# Lay the M6 straps in three runs of one pitch, narrow across the descriptor band
+# The band keeps most of its M6 tracks for the descriptor bus, but its M5 straps still need M6
+# every pitch, or they hang 43 um from the nearest strap. A strap count counts pairs of VDD and VSS.
+source flow/grid.tcl
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+lassign [m6_strap_runs $die_height] south band north
+lassign $m6_strap width pitch
+add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset [lindex $south 0] -number_of_straps [lindex $south 1]
+add_pdn_stripe -grid core -layer M6 -width $m6_band_width -pitch $pitch -offset [lindex $band 0] \
+    -number_of_straps [lindex $band 1]
+add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset [lindex $north 0] -number_of_straps [lindex $north 1]
+puts "pdn: M6 runs of {offset pairs}: south $south, band $band, north $north"
+
+# Lay each M7 strap over an M5 strap of its net
+# The two then meet in a via stack at every M6 strap, so that no M5 current runs along M6.
+lassign $m5_strap m5_width m5_pitch m5_offset
+lassign $m7_strap width pitch
+set spacing [expr {$m5_pitch / 2 - $width}]
+add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $m5_offset -spacing $spacing
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -147,7 +147,8 @@ def read_def(path):
     for statement in def_statements(path, "SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(M\d+|Pad)", statement))
         for width, y in re.findall(r"M6\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*-?\d+\s+(-?\d+)\s*\)", statement):
-            design["m6_straps"].append((int(y) - int(width) // 2, int(y) + int(width) // 2))
+            if int(width) > 0:
+                design["m6_straps"].append((int(y) - int(width) // 2, int(y) + int(width) // 2))
     return design
 
 
@@ -445,16 +446,23 @@ def check_layers(report, design, settings):
     x0, y0, x1, y1 = design["die"]
     half_band = float(settings["descriptor_band"]) * design["units"] / 2
     middle = (y0 + y1) / 2
-    in_band = [low for low, high in design["m6_straps"] if high > middle - half_band and low < middle + half_band]
+    in_band = sorted({(low, high) for low, high in design["m6_straps"]
+                      if high > middle - half_band and low < middle + half_band})
     if not design["m6_straps"]:
         problems.append("no M6 straps found")
-    if in_band:
-        problems.append(f"{len(in_band)} M6 straps in the descriptor band")
+    narrow = round(float(settings["m6_band_width"]) * design["units"])
+    wide = [(low, high) for low, high in in_band if high - low > narrow]
+    if wide:
+        problems.append(f"{len(wide)} M6 straps in the descriptor band wider than {narrow / design['units']} um")
+    pitch = 0.064 * design["units"]
+    taken = sum(round((high - low) / pitch) + 2 for low, high in in_band)
+    tracks = round(2 * half_band / pitch)
     supply_pins = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
     if supply_pins != {top}:
         problems.append(f"supply pins on {sorted(supply_pins)}, want {top}")
     report.result("layers", not problems, f"signals, clocks and supply up to {top}, supply pins on {top},"
-                  " descriptor band clear of M6 straps"
+                  f" {len(in_band)} narrow M6 straps in the descriptor band, {tracks - taken} of its {tracks}"
+                  " M6 tracks free"
                   if not problems else "; ".join(problems))
 
 
