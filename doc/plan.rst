@@ -321,9 +321,10 @@ The descriptor bus enters on the west edge in a band centred on the die's
 mid-height, leaves at the same positions on the east edge, and is routed on
 M6.
 
-The sizes below are derived from the synthesized netlist at LANES = 2 (68,570
-cells, 9,595 um2 of cells and 7,374 um2 of macros), and the flow recomputes
-them from every synthesis.
+The sizes below were derived from the synthesized netlist at LANES = 2 (68,570
+cells, 9,595 um2 of cells and 7,374 um2 of macros). Since the RTL freeze the
+outline is fixed in flow/settings.tcl as 4,145 sites by 520 rows, and the
+floorplan stage stops if a netlist would fill more than 60% of it.
 
 ============================  ===================  ==========================
 Size                          Value                Reason
@@ -345,6 +346,63 @@ the channels between the banks, because its traffic to the egress, index and
 control units would otherwise cross the bank wall, where M6 is the only free
 horizontal layer, and the trial route of that arrangement overflowed
 (runs/placement-1.rst).
+
+Power grid
+----------
+
+The grid is derived from the block's current at the workload. The second
+whole sign-off run (route-i) measured 74.1 mW, of which the seven macros
+draw 22.5 mW by the specification's figures (4.0 mW a bank, 2.5 mW a staging
+SRAM, 1.5 mW for the index). At 0.7 V that is 106 mA, and the cells' 52 mW
+spread over the 24,050 um2 outside the macros give a mean of 3.1 uA/um2. The
+limit is 3% a rail (21 mV), and the grid is built to 2.4% at the router's own
+drop analysis, so that the estimate's error and the hot spots around clock
+buffers fit under the limit.
+
+The block is fed over its M7 straps, which are its supply pins and where the
+top's M8 and M9 grid lands, so the drop is taken by the rails, the M5 and M6
+straps and the vias between them. For a strap that is fed every L um and
+carries a load of i A/um, the worst drop is i R L^2 / 8, with R the strap's
+resistance per um. The table uses the kit's wire resistances (M1 70 and M2
+46 ohm/um at 18 nm, 0.46 ohm a square on M5 and 0.38 on M6) at the mean
+current density. Hot spots draw two to three times the mean.
+
+=========  ===================  =========  ===========  =========  ============
+Layer      Width, pitch         Fed every  Load         Drop       Note
+=========  ===================  =========  ===========  =========  ============
+M1 + M2    18 nm rails, every   5.4 um     0.83 uA/um   0.08 mV    both rails
+           row                                                     together
+M5         0.12 um, 5.4 um a    10.8 um    16.6 uA/um   0.93 mV    under every
+           net                                                     M6 strap
+M6         0.288 um, 10.8 um a  at every   0.18 mA a    0.3 mV     via stacks
+           net; 0.16 um across  M5 strap   crossing                to M7
+           the band
+M7         0.544 um, 10.8 um a  whole      none         0          block pins
+           net, over M5         length
+=========  ===================  =========  ===========  =========  ============
+
+The mean drop is then about 1.3 mV (0.2%), and three times that at a hot spot
+stays under 1%. The M5 term grows with the square of the distance between M6
+straps, which is why the descriptor band must not cut them. An earlier grid
+left the band's 30 um without M6, so its M5 straps hung 43 um from the
+nearest M6 strap, and the M5 drop there rose to 14.8 mV at the mean density.
+The sign-off run measured 5.04% at the foot of bank 3 in the band. Three
+pairs of narrow straps (0.16 um) now cross the band at the regular pitch. They
+take 20 of the band's 469 M6 tracks, and the 144 descriptor bits on M6 are
+spread over the tracks that remain. Each M7 strap lies over an M5 strap of its
+own net, so that the two meet in a via stack at every M6 strap and no M5
+current runs along M6.
+
+The banks take their 5.7 mA each through their M4 supply pins from the three
+M5 straps of each net that cross them, about 23 uA/um a strap over the
+bank's 84 um, which the M6 straps above the bank take every 10.8 um as they
+do over the cells.
+
+``make ir-placed`` runs the router's drop analysis on the legal placement,
+with the cells' power from the timer at a uniform activity scaled to 52 mW and
+the macros at the specification's figures, and stops above 2.4%. CI runs it.
+It gave 5.08% with the earlier grid and 1.08% with this one, both on the
+placement of the current RTL.
 
 Lane count
 ----------

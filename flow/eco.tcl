@@ -63,8 +63,10 @@ if {$rerouted} {
     # repaired without it stayed over their limit there.
     set eco_limit_margin 15
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
-    if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
+    # Setup and hold are repaired after the clock buffers change size, since the new sizes move
+    # the clock arrivals. Each repair leaves a path that already meets its margin alone.
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     set locked {}
     dict for {name master} $before {
         set inst [$block findInst $name]

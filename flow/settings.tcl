@@ -91,7 +91,7 @@ set clock_balance_step 15
 
 # Repair
 set setup_margin 0
-set hold_margin 3
+set hold_margin 10
 
 # Routing
 set route_adjustment 0.25
@@ -101,7 +101,7 @@ set route_continuations 3
 # Fill and ECO
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # Scan
 set scan_chains 8
