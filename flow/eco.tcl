@@ -40,7 +40,7 @@ set_max_transition 320 -clock_path [all_clocks]
 # Repair what misses, moving only the cells that change
 # Unchanged cells are locked through detailed placement and the routes of the nets that the
 # repair touched are redone in an incremental route.
-set rerouted [expr {$setup < $setup_margin || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0}]
+set rerouted [expr {$setup < $setup_margin + $eco_setup_guard || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0}]
 if {$rerouted} {
     remove_fillers
     set before {}
@@ -48,6 +48,34 @@ if {$rerouted} {
         if {[$inst getPlacementStatus] eq "PLACED"} { dict set before [$inst getName] [[$inst getMaster] getName] }
     }
     global_route -start_incremental
+
+    # Take surplus hold buffers off the paths that miss setup
+    # The tree stage adds hold buffers on its placement estimate of the clock arrivals, which put
+    # some port registers 15 ps later against the reference than the routed tree does. There
+    # they only cost setup, so the buffer with the most hold slack behind it is removed, one at a
+    # time with timing updated between, while the hold margin stays.
+    set surplus_removed {}
+    for {set round 0} {$round < $eco_surplus_rounds} {incr round} {
+        set best ""
+        set best_slack [expr {$eco_hold_margin + $eco_hold_buffer_delay}]
+        foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$setup_margin + $eco_setup_guard}]] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+                set hold_slack [get_property $pin slack_min]
+                if {$hold_slack > $best_slack} {
+                    set best [get_full_name $cell]
+                    set best_slack $hold_slack
+                }
+            }
+        }
+        if {$best eq "" || [$block findInst $best] eq "NULL"} break
+        remove_buffers $best
+        lappend surplus_removed $best
+    }
+    puts "eco: [llength $surplus_removed] surplus hold buffers removed from paths that missed setup"
 
     # Give each slow clock buffer the next size up
     dict for {name -} $slow_drivers {

@@ -66,6 +66,11 @@ set ir_drop_budget_pct 2.4
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.
 set place_density 0.65
 set channel_open 6.0
+set descriptor_stage_width 12.0
+set descriptor_stages {
+    west {u_desc_pipe.stage1_* u_desc_pipe.u_stage1_gate.*}
+    east {u_desc_pipe.desc_out_* u_desc_pipe.stage2_valid* u_desc_pipe.u_stage2_gate.*}
+}
 set place_padding 1
 set strip_units {lanes pivot}
 set strip_margins {40.0 40.0}
@@ -101,7 +106,14 @@ set route_continuations 3
 # Fill and ECO
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set eco_hold_margin 10
+set eco_hold_margin 7
+# A hold buffer is taken off a path that misses setup only if the hold slack behind it exceeds
+# the margin by more than a buffer's delay at the fast corner.
+set eco_hold_buffer_delay 16
+set eco_surplus_rounds 60
+# Sign-off read setup 7 ps better than the ECO's own extraction, so paths within this guard of
+# the margin also lose surplus hold buffers.
+set eco_setup_guard 10
 
 # Scan
 set scan_chains 8

@@ -99,6 +99,12 @@ set unit [expr {abs($unit_seconds - 1e-12) < 1e-15 ? "ps" : (abs($unit_seconds -
 set clocking [expr {$ideal ? "ideal clocks" : "propagated clocks"}]
 set lines [list "clock tree: $source, mode $mode, corner $corner, $clocking, $wires"]
 
+# Print a slack, or a dash where nothing is timed
+proc format_slack {slack} {
+    if {$slack eq "inf"} { return "-" }
+    return [format "%.1f" $slack]
+}
+
 # Find the net on a pin, a port's through its term
 proc net_of {pin} {
     if {[$pin is_top_level_port]} { return [[$pin term] net] }
@@ -177,6 +183,43 @@ foreach clock $clocks {
     lappend lines [format "%-8s %6d sinks (%d macros), %d buffers, %d gates: insertion min %.1f mean %.1f max %.1f %s, skew %.1f %s" \
         $clock [llength $latencies] $macro_sinks $buffers $gates $earliest $mean $latest $unit [expr {$latest - $earliest}] $unit]
     lappend lines "         earliest $earliest_pin, latest $latest_pin"
+
+    # Give each macro's lead on the registers' mean, with the worst slack into and out of it
+    set register_latencies {}
+    set macro_latencies {}
+    foreach item $latencies {
+        set cell [get_cells -of_objects [get_pins [lindex $item 1]]]
+        if {[get_property $cell ref_name] in $::macros} {
+            lappend macro_latencies [list {*}$item $cell]
+        } else {
+            lappend register_latencies [lindex $item 0]
+        }
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+    foreach item $macro_latencies {
+        lassign $item latency pin_name cell
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set setup_in inf
+        set hold_in inf
+        foreach pin $inputs {
+            if {[get_full_name $pin] eq $pin_name} continue
+            foreach {key property} {setup_in slack_max hold_in slack_min} {
+                set slack [get_property $pin $property]
+                if {[string is double -strict $slack] && $slack < [set $key]} { set $key $slack }
+            }
+        }
+        set setup_out inf
+        set hold_out inf
+        foreach {key delay} {setup_out max hold_out min} {
+            foreach path [find_timing_paths -from $cell -path_delay $delay -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$slack < [set $key]} { set $key $slack }
+            }
+        }
+        lappend lines [format "         %-16s lead %6.1f %s; into it setup %s hold %s, out of it setup %s hold %s" \
+            [get_full_name $cell] [expr {$register_mean - $latency}] $unit \
+            [format_slack $setup_in] [format_slack $hold_in] [format_slack $setup_out] [format_slack $hold_out]]
+    }
     if {[llength $other_leaves]} {
         lappend lines "         $clock also reaches [llength $other_leaves] pins that are no clock pin of a register, first [lindex $other_leaves 0]"
     }
