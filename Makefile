@@ -6,7 +6,7 @@ include tools/tools.mk
 
 SHELL = /bin/bash
 .PHONY: all model cases bench synth floorplan stitched place congestion pictures equiv-placed early \
-        checks checks-placed ir-placed ci final equiv-final signoff signoff-run own-checks FORCE
+        checks checks-placed ir-cts ci final equiv-final signoff signoff-run own-checks FORCE
 .DELETE_ON_ERROR:
 
 all: place checks
@@ -100,11 +100,11 @@ $(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/pictures/$*.log 2>&1
 
-# Drop estimate of the grid on the legal placement
-ir-placed: $(FLOW_DIR)/11_detail.odb flow/ir.tcl
-	@STAGE_IN=$(FLOW_DIR)/11_detail.odb STAGE_OUT=$(FLOW_DIR)/ir/placed $(PLACE_ROUTE) flow/ir.tcl \
-	    > $(FLOW_DIR)/ir-placed.log 2>&1 || { tail -5 $(FLOW_DIR)/ir-placed.log; exit 1; }
-	@grep "^ir:" $(FLOW_DIR)/ir-placed.log
+# Drop estimate of the grid once the clock tree stands
+ir-cts: $(FLOW_DIR)/12_cts.odb flow/ir.tcl
+	@STAGE_IN=$(FLOW_DIR)/12_cts.odb STAGE_OUT=$(FLOW_DIR)/ir/cts $(PLACE_ROUTE) flow/ir.tcl \
+	    > $(FLOW_DIR)/ir-cts.log 2>&1 || { tail -5 $(FLOW_DIR)/ir-cts.log; exit 1; }
+	@grep "^ir:" $(FLOW_DIR)/ir-cts.log
 
 # Constraints and taps on the stitched placement
 early: $(STITCHED).odb
@@ -130,7 +130,7 @@ ci:
 	$(MAKE) stitched
 	$(MAKE) equiv-placed
 	$(MAKE) early
-	$(MAKE) ir-placed
+	$(MAKE) ir-cts
 	$(MAKE) checks-placed
 
 # Final layout and its GDS
