@@ -355,9 +355,9 @@ whole sign-off run (route-i) measured 74.1 mW, of which the seven macros
 draw 22.5 mW by the specification's figures (4.0 mW a bank, 2.5 mW a staging
 SRAM, 1.5 mW for the index). At 0.7 V that is 106 mA, and the cells' 52 mW
 spread over the 24,050 um2 outside the macros give a mean of 3.1 uA/um2. The
-limit is 3% a rail (21 mV), and the grid is built to 2.4% at the router's own
-drop analysis, so that the estimate's error and the hot spots around clock
-buffers fit under the limit.
+limit is 3% a rail (21 mV), and the grid is built to 2.2% at the router's own
+drop analysis once the clock tree stands, so that the estimate's error fits
+under the limit.
 
 The block is fed over its M7 straps, which are its supply pins and where the
 top's M8 and M9 grid lands, so the drop is taken by the rails, the M5 and M6
@@ -398,11 +398,30 @@ M5 straps of each net that cross them, about 23 uA/um a strap over the
 bank's 84 um, which the M6 straps above the bank take every 10.8 um as they
 do over the cells.
 
-``make ir-placed`` runs the router's drop analysis on the legal placement,
+``make ir-cts`` runs the router's drop analysis once the clock tree stands,
 with the cells' power from the timer at a uniform activity scaled to 52 mW and
-the macros at the specification's figures, and stops above 2.4%. CI runs it.
-It gave 5.08% with the earlier grid and 1.08% with this one, both on the
-placement of the current RTL.
+the macros at the specification's figures, and stops above 2.2%. CI runs it.
+The table gives each estimate beside the sign-off figure of the same grid.
+
+==========================  =============  ==========================================
+Analysis                    VDD drop       Worst place
+==========================  =============  ==========================================
+Earlier grid, placement     5.08% (VSS)    index SRAM, in the band
+This grid, placement        1.05%          descriptor clock gate
+This grid, clock tree       1.97%          leaf clock buffers at the foot of bank 3
+This grid, routed           2.10%          leaf clock buffers at the foot of bank 3
+Sign-off, routed            2.42%          clkbuf_leaf_441_clk_core (148.0, 57.5) um
+==========================  =============  ==========================================
+
+The placement estimate misses the clock tree, whose leaf buffers draw the
+densest current. The worst place is where the rails end at a bank's edge and
+are fed from one side only, by the M5 strap up to 5.4 um away, with a
+cluster of leaf buffers for the bank's wrapper registers at the dead end.
+Sign-off reads about 1.2 times the estimate at the clock tree, so the 2.2%
+budget holds the block to about 2.7% at sign-off. The routed and sign-off
+figures come from the first run of this grid, before the descriptor stages
+were held at the band's edges (runs/ir-1.rst). They rest on the specification's macro powers, since the SRAM models
+carry no power, and are estimates.
 
 Lane count
 ----------

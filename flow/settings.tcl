@@ -55,12 +55,12 @@ set m7_strap {0.544 10.8}
 set m6_m7_cut_pitch {0.08 0.08}
 
 # Drop estimate
-# Cell power is the workload's figure less the macros; the macros draw the specification's
-# figures, and the grid must meet its budget with margin under the 3% limit.
+# Cell power is the workload's figure less the macros, and the macros draw the specification's
+# figures. Sign-off read 1.2 times the estimate at the clock tree, so the budget keeps margin.
 set supply_volts 0.7
 set ir_cell_power_mw 52.0
 set macro_power_mw {fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_256x32 1.5}
-set ir_drop_budget_pct 2.4
+set ir_drop_budget_pct 2.2
 
 # Placement
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.
