@@ -10,3 +10,6 @@ PLACE_ROUTE = laypnr -threads $(THREADS) -no_splash -exit
 
 # Equivalence: WORK_DIR NETLIST FILE_LIST STAGES_DIR, proved by eqcheck against gatesyn's reference
 EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
+
+# Timer settings that the hand-off views source after reading the layout
+VIEWS_TIMER_HOOK = tools/views_timer.tcl
