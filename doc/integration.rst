@@ -1,0 +1,354 @@
+Pirapora-LDL integration notes
+==============================
+
+``ldl`` is the sparse LDL-transpose engine of the SLAM processor, hardened as
+one flat block on ASAP7. It takes a symmetric matrix of pose and landmark
+blocks on a 64-bit AXI4-Stream ingress, one packet per supernode, factors it
+with two binary32 multiply-add lanes and seven SRAM macros, and returns L and D
+by column on a 64-bit egress stream. It runs at 933 MHz on ``clk_core``
+(1.072 ns) and is configured over AXI4-Lite on ``clk_cfg`` at half that rate.
+A 289-bit descriptor bus passes through it in two core cycles. The outline is
+223.830 x 140.400 um (31,426 um2) with its origin at the south-west corner,
+and the block uses the metal layers up to M7.
+
+What the block does at its ports and registers is given in the interface
+notes, and its design in the block plan.
+
+Unless a figure names another run, it was measured on the layout of commit
+cecbd6a, which is the last layout that finished the flow. Later commits change
+the ECO and the placement of the descriptor stages, so measure again on the
+layout that you receive (see Clocks).
+
+Views
+-----
+
+``make signoff`` runs the flow to the final layout and its GDS, then the whole
+sign-off run and the project's own checks. ``make views`` then writes the
+views from that final layout without running the flow again. It stops if the
+GDS is older than the final layout, in which case you run ``make final`` first.
+The text views are copied to views/ and the large ones stay in build/views/.
+``make views-check`` compares each timing model with the block's own timing at
+its corner.
+
+====================  ============================  ============================================
+View                  File                          How it is made
+====================  ============================  ============================================
+Abstract              views/ldl.lef                 Written from the final layout with the
+                                                    pins, the M7 supply straps and an
+                                                    obstruction on M1 to M7 over the outline.
+Timing model, SS      views/ldl_ss.lib              Characterized from the extracted layout at
+                                                    the slow corner against the functional
+                                                    hand-off constraints, in a session of its
+                                                    own.
+Timing model, FF      views/ldl_ff.lib              The same at the fast corner.
+Hand-off constraints  views/ldl_func.sdc,           The sign-off constraints of each mode, with
+                      views/ldl_shift.sdc           the clock arrivals measured on the extracted
+                                                    layout written in for SS and FF.
+Parasitics            build/views/ldl_ss.spef,      Extracted from the routed wires at each
+                      build/views/ldl_ff.spef       corner.
+Netlist               build/views/ldl.v             Written from the final layout, with the
+                                                    clock tree, repair buffers and scan chains
+                                                    and without taps and fill.
+Layout                build/views/ldl.gds           A copy of the final GDS, which merges the
+                                                    final layout with the kit's cell layouts.
+Pin order             views/ldl_pins.rst            Listed from the final layout by edge, with
+                                                    each pin's layer and centre
+                                                    (``make pin-order``).
+Vt mix                views/ldl_vt_mix.rst          Counted from the final layout by unit
+                                                    (``make vt-report``).
+====================  ============================  ============================================
+
+Set ``handoff_corner`` to SS or FF before you read a hand-off SDC. Its clock
+ports have no driving cell, because one there would enter every arc of the
+timing models. The kit has no layout for the SRAM macros, so the GDS holds
+them as their LEF abstracts, and your merge and LVS must take them as black
+boxes too.
+
+Pins
+----
+
+The block's pins sit on its edges, grouped by interface. The north and south
+pins stand on M3 and the west and east pins on M4 and M6. The table gives each
+group with its span along the edge, measured from the south-west corner. The
+full list, with each pin's centre, is in views/ldl_pins.rst.
+
+=====  =====================================  =====  ======  ===================
+Edge   Ports                                  Pins   Layers  Span (um)
+=====  =====================================  =====  ======  ===================
+North  ``s_axis_*`` (ingress)                 67     M3      x 34.533 to 41.733
+North  ``m_axis_*`` (egress)                  67     M3      x 165.429 to 171.261
+West   ``desc_in_*``                          289    M4, M6  y 55.260 to 85.164
+East   ``desc_out_*``                         289    M4, M6  y 55.260 to 85.164
+South  ``s_axil_*`` and ``irq``               107    M3      x 0.621 to 78.309
+South  ``clk_cfg``, ``rst_cfg_n``,            3      M3      x 103.941 to 104.085
+       ``rst_core_n``
+South  ``clk_core``                           1      M3      x 111.357
+South  ``scan_en``, ``scan_in``               9      M3      x 123.165 to 123.741
+South  ``scan_out``                           8      M3      x 151.101 to 154.485
+=====  =====================================  =====  ======  ===================
+
+The ingress pins lie over the staging SRAMs and the egress pins over the egress
+unit east of the bank wall, so keep the stream sources and sinks near those
+stretches of the north edge. The AXI4-Lite pins face the CSRs in the
+south-west corner.
+
+Clocks
+------
+
+Derive ``clk_cfg`` (2.144 ns) from ``clk_core`` at your clock controller,
+outside the block, so that it rises with every other rising edge of
+``clk_core``. The block times the two as one synchronous pair with no clock
+groups, and the paths between its CSRs and its core rely on that phase.
+Deliver both clock ports in phase.
+
+Each clock has its own tree inside the block, with 850 buffers on
+``clk_core`` and 21 on ``clk_cfg``. The SRAMs hang on the ``clk_core`` tree
+ahead of the registers, to give their read paths time and to spare hold
+buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
+delay of ``clk_core`` by buffers at its root.
+
+The table gives the insertion delays from the port on the layout of commit
+cecbd6a, with the ECO stage's extracted parasitics and the functional
+constraints. Minimum, mean and maximum come from the project's clock tree
+report and are late arrivals with the 5% late derate. The last column is
+sign-off's mean arrival, taken midway between early and late over the
+registers by the sign-off command's own procedure on the same layout and
+parasitics. The port budgets count from that figure.
+
+========  ======  ================  ========  =========  ========  ==============
+Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
+                                                                   (ps)
+========  ======  ================  ========  =========  ========  ==============
+clk_core  SS      14,712 (7 SRAMs)  352.7     425.4      473.5     396.1
+clk_core  FF      14,712 (7 SRAMs)  171.3     227.5      277.8     212.3
+clk_cfg   SS      122               464.5     467.2      471.8     439.5
+clk_cfg   FF      122               240.7     243.5      249.5     229.3
+========  ======  ================  ========  =========  ========  ==============
+
+The earliest ``clk_core`` sinks are the SRAMs, which are clocked ahead of the
+registers' mean by 47 to 73 ps at SS and by 25 to 56 ps at FF. Once routed, ``clk_cfg``
+reaches its registers later than ``clk_core`` does, by 41.8 ps at SS and
+16.0 ps at FF in the report's means.
+
+Balance your tree so that the registers that exchange data with the block are
+clocked at the sign-off mean of their own clock, at SS and at FF. To measure
+the insertion delays again on another layout, run the report once a corner::
+
+    CLOCK_CORNER=SS CLOCK_SDC=constraints/ldl_func.sdc CLOCK_DEF=build/ldl/final.def \
+        CLOCK_SPEF=build/flow/16_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
+        openroad -no_init -exit scripts/clock_tree_report.tcl
+
+The block was closed with the clock uncertainties below in both modes, with
+5% on-chip variation on cells and nets and 10% on the SRAMs' own delays. They
+must cover the jitter at the clock ports and any skew between the two ports.
+
+========  =========  ========
+Clock     Setup      Hold
+========  =========  ========
+clk_core  32 ps      10 ps
+clk_cfg   45 ps      10 ps
+========  =========  ========
+
+Resets
+------
+
+Each reset is asynchronous at its pin and passes through two flip-flops on
+its own clock, which assert and release it synchronously. You can drive either
+reset from any domain, and no budget applies to it. Hold each one low for at
+least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+     - First access after it
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - Two cycles after assertion the job and the descriptor pipe are cleared
+       and ``s_axis_tready``, ``m_axis_tvalid`` and ``desc_out_valid`` are
+       low. STATUS shows CORE_RESET, START and job register writes answer
+       SLVERR, and a running job is marked stopped with its tag.
+     - Read STATUS until CORE_RESET is 0, then write the job registers and
+       START. If a job was running, START with its tag is refused (code 6),
+       so give the next job a new tag. The first egress beat is a status beat
+       with code 0xFF, tag 0 and column 0xFF, and ``s_axis_tready`` stays low
+       until START is accepted.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - The CSRs, ``irq`` and the AXI4-Lite handshakes are reset. The core
+       sees no command, and a running job goes on but its DONE is lost.
+     - The AXI4-Lite ready outputs rise two ``clk_cfg`` cycles after release.
+       The registers are back at their reset values, so write the job
+       registers and IRQ_EN again. Learn the end of a job that was running
+       from the egress stream, and wait for its last packet before START.
+   * - Both
+     - 4 ``clk_cfg`` cycles
+     - Both of the above.
+     - As after ``rst_core_n``.
+
+Clear a hung job with ABORT rather than with a core reset, because ABORT
+does not touch the descriptor bus.
+
+Descriptor bus
+--------------
+
+``desc_out_*`` repeats ``desc_in_*`` two ``clk_core`` cycles later, through
+two register stages. The data registers load only with valid, so
+``desc_out_data`` and ``desc_out_sideband`` hold their last valid value while
+``desc_out_valid`` is low. Hold ``desc_in_valid`` low while ``rst_core_n`` is
+asserted and for three ``clk_core`` cycles after it is released. The two
+descriptors in flight when a core reset begins are lost.
+
+The bus enters on the west edge and leaves on the east edge in a 30 um band
+centred on the die's mid-height (70.2 um). Each ``desc_in`` bit and its
+``desc_out`` bit stand at the same height and on the same layer, 145 of them
+on M4 and 144 on M6, so the neighbours on either side can line their pins up
+with the block's. The bus has the same budget of 430 ps outside the block at
+its inputs on the west edge and at its outputs on the east edge.
+
+Port budgets
+------------
+
+A budget counts from the mean clock arrival at the block's registers (see
+Clocks). An input budget is the longest time your logic may take from that
+clock edge to the block's pin. An output budget is the time that your logic
+keeps for itself from the pin to the next edge at your registers, their setup
+included. The minimum is 0 ps on all ports, so hold is met when your registers
+are clocked at the block's mean arrival. Sign-off takes the register whose
+arrival is nearest the mean as the reference, with its late arrival for the
+maximum delays and its early arrival for the minimum ones.
+
+=========================================  ========  ==========  ===========
+Ports                                      Clock     Input (ps)  Output (ps)
+=========================================  ========  ==========  ===========
+``s_axis_tdata``, ``s_axis_tlast``,        clk_core  540         540
+``s_axis_tvalid``, ``s_axis_tready``
+``m_axis_tdata``, ``m_axis_tlast``,        clk_core  480         480
+``m_axis_tvalid``, ``m_axis_tready``
+``desc_in_*``                              clk_core  430
+``desc_out_*``                             clk_core              430
+``s_axil_*``                               clk_cfg   1,070       1,070
+``irq``                                    clk_cfg               1,070
+``scan_en``                                clk_core  100
+``scan_in[6:0]``, ``scan_out[6:0]``        clk_core  400         400
+``scan_in[7]``, ``scan_out[7]``            clk_cfg   400         400
+=========================================  ========  ==========  ===========
+
+The table holds in the functional mode. In the shift mode each port has
+2,000 ps of the 10 ns period. Each input was timed as driven by a
+BUFx2_ASAP7_75t_R and each output with a load of 5 fF, so drive the inputs at
+least that strongly and load no output with more.
+
+Scan
+----
+
+Eight scan chains of SDFH flops are stitched by location after placement.
+Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the ``clk_cfg`` flops,
+and chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The four reset
+synchronizer flops stay out of the chains, and the SRAM wrappers hold the
+macros' enables off while ``scan_en`` is high.
+
+To shift, run both clock ports at 100 MHz in phase, with ``scan_en`` high and
+both resets held high. Capture runs on the functional clocks with ``scan_en``
+low. ``scan_en`` reaches the SE pin of every scan flop and the test enable of
+every clock gate through a buffer tree of its own. Hold it low in operation,
+as sign-off does when it times the functional mode.
+
+The chains run through the flops' inverted outputs, so a chain inverts when
+an odd number of inversions lies between its ends. On the layout of commit
+cecbd6a the chains were:
+
+=====  ========  =====  =========
+Chain  Clock     Flops  Inverting
+=====  ========  =====  =========
+0      clk_core  2,100  no
+1      clk_core  2,100  no
+2      clk_core  2,101  yes
+3      clk_core  2,100  no
+4      clk_core  2,101  yes
+5      clk_core  2,100  no
+6      clk_core  2,101  yes
+7      clk_cfg   120    no
+=====  ========  =====  =========
+
+The order and the inversions change with each layout, so take them from the
+netlist that you receive. The flush test (``tests/scan/run_scan.sh NETLIST``)
+traces the chains in a netlist, then shifts 64 bits (0011 repeated, then its
+complement) through all eight at once at the shift period and compares each
+bit at ``scan_out`` one chain length later, allowing for the chain's
+inversion. It runs without cell delays, so it checks the chains' order and
+connections, and the shift mode's constraints check their timing at sign-off.
+On the netlist of the layout of commit cecbd6a all eight chains passed with
+none of their 64 bits wrong.
+
+Power
+-----
+
+The block is fed through its M7 straps, which are its supply pins. Each net
+has 21 straps, 0.544 um wide at a pitch of 10.8 um, that run the full height of
+the block. The VSS straps are centred at x = 0.300 + 10.8 k um and the VDD
+straps at x = 3.000 + 10.8 k um (k = 0 to 20), so each VDD strap lies 2.7 um
+east of a VSS strap. Each M7 strap lies over an M5 strap of its own net
+(0.12 um, 5.4 um a net), and the two meet in a via stack at every M6 strap
+(0.288 um, 10.8 um a net, narrowed to 0.16 um across the descriptor band). The
+block obstructs M1 to M7 over its whole outline, so your grid reaches it on M8
+and M9.
+
+Run your M8 straps across the block and place V7 vias wherever an M8 strap
+crosses an M7 strap of its own net. Your M9 feeds M8 as it does elsewhere. The
+grid generator's default via arrays above M6 break the kit's spacing rule, and
+the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
+your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
+before you run the router's drop analysis at the top.
+
+The record of the static drop (Static drop of the power grid, Results) gives
+these drops for the layout of commit cecbd6a at 0.7 V. The sign-off ir check
+holds each M7 strap at the supply over its whole length.
+
+========================  ================  ================  ==========================
+Analysis                  VDD               VSS               Worst place
+========================  ================  ================  ==========================
+Router's estimate         2.10%             1.14%             leaf clock buffers at the
+                                                              foot of bank 3
+Sign-off ir check         2.42% (16.9 mV)   1.44% (10.1 mV)   (148.0, 57.5) um, at the
+                                                              foot of bank 3
+========================  ================  ================  ==========================
+
+The SRAM models carry no power, so both figures take the macros at the
+specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 74.1 mW
+at the bench's workload in the second whole sign-off run (route-i).
+
+The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
+between them. The block's figure counts from its M7 straps, so the drop of your grid
+from the bumps to those straps, and along M7 between your M8 straps, comes on
+top of it. With the figures above, your grid has 0.58% (4.1 mV) left on VDD
+and 1.56% (10.9 mV) on VSS at the block.
+
+Known misses and estimates
+--------------------------
+
+The block is not signed off. The last whole sign-off run (route-i) failed,
+and the misses that remain stand in the sign-off pending list:
+
+- Three pins exceed the 0.32 ns slew limit at SS in both modes (worst
+  rebuffer342/A at 0.349 ns), which the ECO's slew repair with a 15% margin
+  left in place.
+- The list still holds the drop of the earlier grid (5.04% on VDD and 3.55% on
+  VSS at the foot of the bank wall). The grid of this layout replaced it and
+  its sign-off ir check read 2.42%, but no whole run has confirmed that yet.
+- In the gate-level test ``minreset`` (seed 18) the final netlist reports a
+  descriptor corrupted near a core reset at core cycle 47 from every start,
+  while the synthesized netlist passes and the final netlist is proved
+  equivalent, so a race of the zero-delay run through the clock tree is
+  suspected but not shown.
+
+The SRAM macros have typical timing views only, derated by 10% at each
+corner, so the slack of a path into or out of an SRAM is an estimate. In
+sign-off's timing the layout of commit cecbd6a met setup by 0.7 ps at SS and
+hold by 10.3 ps at FF (Static drop of the power grid, Results). The drop
+figures and the block's power rest on the specification's macro powers and are
+estimates too.
