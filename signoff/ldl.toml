@@ -76,3 +76,16 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Hand-off views: the committed text views equal those that make views builds from the final layout
+[[rebuilt]]
+committed = "views/ldl.lef"
+built = "build/views/ldl.lef"
+
+[[rebuilt]]
+committed = "views/ldl_ss.lib"
+built = "build/views/ldl_ss.lib"
+
+[[rebuilt]]
+committed = "views/ldl_ff.lib"
+built = "build/views/ldl_ff.lib"
