@@ -47,35 +47,6 @@ foreach inst [$block getInsts] {
 }
 puts "place: $members cells of the [join $strip_units { and }] held in the strip"
 
-# Hold each descriptor stage at its own edge of the band
-# The first stage takes the bus at the west pins and the second drives the east pins, so the
-# one long crossing is the register-to-register path between them, which has a whole cycle.
-set band_low [expr {[$die yMin] + ([$die dy] - round($descriptor_band * $dbu)) / 2}]
-set band_high [expr {$band_low + round($descriptor_band * $dbu)}]
-set stage_width [expr {round($descriptor_stage_width * $dbu)}]
-foreach {side patterns} $descriptor_stages {
-    set region [odb::dbRegion_create $block descriptor_$side]
-    $region setRegionType INCLUSIVE
-    if {$side eq "west"} {
-        odb::dbBox_create $region [$die xMin] $band_low [expr {[$die xMin] + $stage_width}] $band_high
-    } else {
-        odb::dbBox_create $region [expr {[$die xMax] - $stage_width}] $band_low [$die xMax] $band_high
-    }
-    set group [odb::dbGroup_create $region descriptor_$side]
-    set members 0
-    foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                $group addInst $inst
-                incr members
-                break
-            }
-        }
-    }
-    puts "place: $members cells of the descriptor pipe held at the $side edge of the band"
-}
-
 # Keep the middle of each bank channel free of cells
 # Only the strips along the banks' pin edges take cells, for the wrappers' registers, so that
 # the channel is left to the wires that climb from the strip to the pins.

@@ -66,11 +66,6 @@ set ir_drop_budget_pct 2.2
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.
 set place_density 0.65
 set channel_open 6.0
-set descriptor_stage_width 12.0
-set descriptor_stages {
-    west {u_desc_pipe.stage1_* u_desc_pipe.u_stage1_gate.*}
-    east {u_desc_pipe.desc_out_* u_desc_pipe.stage2_valid* u_desc_pipe.u_stage2_gate.*}
-}
 set place_padding 1
 set strip_units {lanes pivot}
 set strip_margins {40.0 40.0}
