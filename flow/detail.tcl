@@ -3,8 +3,23 @@
 source flow/open.tcl
 
 detailed_placement
+
+# Hold the port buffers at their pins while the placement is improved
+# A buffer between a pin and its driver moves along the line at no cost in wire length, and
+# improvement had taken desc_out buffers up to 42 um from their pins.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers $inst }
+    }
+}
+foreach inst $port_buffers { $inst setPlacementStatus FIRM }
 improve_placement
 optimize_mirroring
+foreach inst $port_buffers { $inst setPlacementStatus PLACED }
 check_placement
 
 # Report timing at the slow corner, with ideal clocks
