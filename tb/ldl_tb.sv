@@ -163,8 +163,6 @@ module ldl_tb;
   int stretch_span = 1;
   int stretch_left = 0;
   bit garbage = 1'b0;
-  bit garbage_scan = 1'b0;
-  int scan_quiet = 0;
 
   // ingress source queue
   logic [64:0] src_mem [0:SRC_MAX-1];
@@ -456,11 +454,10 @@ module ldl_tb;
     end
 
     // scan inputs
+    // Hold scan_en low, because in the netlist it selects shift mode, where every scan flop
+    // takes its chain input instead of its data. Only scan_in carries random traffic.
     word = rand_drive();
-    scan_en = garbage && garbage_scan && word[0];
     scan_in = garbage ? word[15:8] : 8'h00;
-    if (scan_en) scan_quiet = 4;
-    else if (scan_quiet > 0) scan_quiet--;
 
     -> drive_done;
   end
@@ -538,7 +535,7 @@ module ldl_tb;
     eg_prev_beat = beat;
 
     // descriptor pipe against its two-cycle model
-    loose = core_rst_hist[4:0] != 5'b11111 || scan_quiet > 0;
+    loose = core_rst_hist[4:0] != 5'b11111;
     out_valid = desc_out_valid === 1'b1;
     out_word = {desc_out_data, desc_out_sideband};
     if (mon_on) begin
@@ -1404,14 +1401,13 @@ module ldl_tb;
     $display("  %0d cycles per 6x6 update, %0d at %0d lanes", value, value * lanes, lanes);
   endtask
 
-  // random traffic on every input
-  task automatic random_traffic(input int cycles, input bit with_cfg, input bit with_scan);
+  // random traffic on every input but scan_en
+  task automatic random_traffic(input int cycles, input bit with_cfg);
     logic [11:0] addr;
     logic [31:0] data;
     logic [1:0] resp;
     int result;
     int end_cycle;
-    garbage_scan = with_scan;
     @(drive_done);
     garbage = 1'b1;
     end_cycle = core_edges + cycles;
@@ -1432,7 +1428,6 @@ module ldl_tb;
     end
     @(drive_done);
     garbage = 1'b0;
-    garbage_scan = 1'b0;
     @(drive_done);
   endtask
 
@@ -2746,7 +2741,7 @@ module ldl_tb;
     // minimum resets from random traffic
     for (int kind = CORE; kind <= BOTH && sweep == "start"; kind++) begin
       mark = fail_count;
-      random_traffic(200, 1'b1, kind != CFG);
+      random_traffic(200, 1'b1);
       request_reset(kind, MIN_RESET);
       wait_reset_done();
       job_src_begin = src_count;
