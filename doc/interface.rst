@@ -207,3 +207,6 @@ Integration rules
 - Hold each reset low for at least its minimum length: 4 ``clk_core``
   cycles for ``rst_core_n`` and 4 ``clk_cfg`` cycles for ``rst_cfg_n``.
 - In shift mode hold both resets high.
+- Hold ``scan_en`` low outside shift mode. In the netlist it selects every scan
+  flop's chain input, so a high ``scan_en`` in functional operation shifts
+  all the state of the block.
