@@ -153,16 +153,17 @@ runs/ldl_routed.png: $(SYNTH_DIR)/final.def flow/picture.tcl
 equiv-final: $(FINAL).v
 	$(check_equiv_final)
 
-# Sign-off: the whole run, then the own checks of the final layout, each run whatever the other gives
+# Sign-off: the views, the whole run, then the own checks of the final layout, each run whatever
+# the others give
 signoff: final
-	@status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
+	@status=0; $(MAKE) views || status=1; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
 # Run each own check, and fail only on a miss that signoff/pending does not list
 # A pending row without a colon names an own check.
-OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree
+OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree views
 check_equiv_final = $(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
 check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
     --synth $(SYNTH_DIR)/synth.v
@@ -171,6 +172,7 @@ check_scan_shift = tests/scan/run_scan.sh $(FINAL).v
 check_reset_rtl = tests/reset/run_reset.sh rtl
 check_reset_netlist = tests/reset/run_reset.sh netlist $(FINAL).v
 check_pivot_loop = python3 tests/unit/pivot/run.py
+check_views = $(MAKE) --no-print-directory views-check
 check_clock_tree = CLOCK_CORNER=TT CLOCK_SDC=$(SDC) CLOCK_DEF=$(SYNTH_DIR)/final.def CLOCK_SPEF=$(FINAL).spef \
     openroad -no_init -exit scripts/clock_tree_report.tcl
 

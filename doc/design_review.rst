@@ -187,3 +187,75 @@ Cases from the second review
        holds at most 12 off-diagonal blocks, and a packet over 256 beats
        stops the job with STAGE_OVERFLOW.
      - ``+test=errors`` with err_stage; JOB_STAGE 257 refused with code 5.
+
+Findings of the layout runs
+---------------------------
+
+These came from the sign-off runs of the routed layout, after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Static drop of 5.04% on VDD against the 3% limit, at the foot of
+       bank 3 in the descriptor band, where the M5 straps hung 43 um from
+       the nearest M6 strap.
+     - high
+     - Narrow M6 straps (0.16 um) cross the band at the grid pitch, and each
+       M7 strap lies over an M5 strap of its net. The grid is derived in the
+       plan (Power grid).
+     - The sign-off ir check; ``make ir-cts`` in CI (runs/ir-1.rst).
+   * - L2
+     - The minimum-reset run failed at gate level on the final netlist only,
+       with a descriptor "corrupted near a core reset".
+     - medium
+     - The bench drove ``scan_en`` at random, which in the netlist shifts
+       every scan chain. The bench holds it low, and the interface notes say
+       that it must stay low outside shift mode.
+     - The sign-off gatesim check, all starts (runs/gatesim-1.rst).
+   * - L3
+     - Two desc_out nets missed the 0.32 ns slew limit: the ECO sized its
+       new buffer from an estimate of a wire that the router laid over bank
+       3 with three times the capacitance.
+     - medium
+     - A second ECO round, judged on the wires extracted after the first.
+     - The sign-off electrical check (runs/route-2.rst).
+   * - L4
+     - Hold of +2.3 ps at sign-off, a few ps better than a top's flat timing
+       would read it.
+     - medium
+     - Hold repaired to 10 ps at the tree and at global route and to 7 ps in
+       the ECO, after the clock buffers change size. Surplus hold buffers
+       are taken off paths that miss setup.
+     - The sign-off slack check, hold at FF in both modes
+       (runs/route-2.rst).
+   * - L5
+     - Four SRAMs were estimated to lead their registers by less than the
+       planned 22 ps.
+     - low
+     - Each SRAM's lead and the slack into and out of it are reported on
+       the extracted layout, and the lead needed is derived in the plan
+       (Clock tree).
+     - ``scripts/clock_tree_report.tcl`` in ``make signoff``.
+   * - L6
+     - 54 compare points of the pivot unit rest on random cycles in the
+       sign-off rtl check, not on a proof.
+     - low
+     - Proved by the equivalence tool on the final netlist and by a second
+       proof of the pivot unit's cones (runs/equiv-pivot.rst).
+     - ``make equiv-final`` and ``make equiv-pivot``.
+   * - L7
+     - Port buffers stood up to 70 um from their pins after detailed
+       placement, and timing repair removed some, so the Liberty models
+       differed from the block's timing by up to 8 ps on long port wires.
+     - medium
+     - Port buffers join the lane strip where their pin lies in it, stand
+       firm while placement is improved, and are kept.
+     - ``make views-check`` (runs/views-1.rst).
+

@@ -423,6 +423,44 @@ figures come from the first run of this grid, before the descriptor stages
 were held at the band's edges (runs/ir-1.rst). They rest on the specification's macro powers, since the SRAM models
 carry no power, and are estimates.
 
+Clock tree
+----------
+
+``clk_core`` enters at the south edge's centre and is built as one tree with
+a BUFx24 root, buffers from BUFx4 to BUFx16f, a skew target of 80 ps and a
+slew target of 50 ps. The two descriptor clock gates have their own branches.
+``clk_cfg`` is built alone and then padded at its root until its mean
+insertion delay matches that of ``clk_core``, since both clocks rise together
+at the pins.
+
+The SRAMs are clocked ahead of the registers, so that their inputs need no
+hold buffers and their read data has more of the cycle. The tree stage takes
+each SRAM's clock pin off the tree and hangs it, through a buffer of its own,
+on the nearest tree buffer that leads the registers' mean arrival by about
+30 ps at FF. Its window of 22 to 38 ps was a first aim and not a need. The lead
+that the design needs follows from the slack at the SRAM pins, which changes
+one for one with the lead: hold into the SRAM gains, and setup into it and
+hold out of it lose. On the extracted final layout (runs/route-2.rst) the
+clock tree report gave:
+
+==============  ============  ================  =================  ===============
+SRAM            Lead at FF    Hold into, FF     Setup into, SS     Hold out, FF
+==============  ============  ================  =================  ===============
+u_bank0         34.8 ps       57.0 ps           82.3 ps            151.3 ps
+u_bank1         40.2 ps       53.3 ps           118.8 ps           155.3 ps
+u_bank2         30.8 ps       44.0 ps           126.1 ps           146.2 ps
+u_bank3         30.5 ps       39.5 ps           110.5 ps           142.5 ps
+u_index         39.0 ps       21.1 ps           192.9 ps           149.3 ps
+u_stage0        37.6 ps       23.6 ps           355.6 ps           155.3 ps
+u_stage1        37.7 ps       24.3 ps           287.6 ps           154.3 ps
+==============  ============  ================  =================  ===============
+
+With 10 ps of margin on each slack, the index and staging SRAMs need a lead
+of at least 28 ps at FF, which their hold into the SRAM sets, and the banks
+need none. The lead must stay under about 130 ps at SS, where setup into
+u_bank0 binds (its lead there is 62.4 ps). Every SRAM meets this. These
+figures rest on the typical-only SRAM models and are estimates.
+
 Lane count
 ----------
 

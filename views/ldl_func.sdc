@@ -42,11 +42,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_lane1.acc[0][0][25]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[11]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_lane1.acc[1][13][6]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[9]$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_ctrl.ctx_a[1][7]$_DFFE_PP_/CLK (clk_core), u_csr.w_data[3]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_bank_if.xs[1][0][19]$_DFFE_PP_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 359.6 early 309.7} clk_cfg {late 415.5 early 365.7}}
-    FF {clk_core {late 204.8 early 176.6} clk_cfg {late 224.6 early 198.8}}
+    SS {clk_core {late 350.9 early 302.8} clk_cfg {late 379.4 early 333.7}}
+    FF {clk_core {late 196.4 early 170.7} clk_cfg {late 206.3 early 182.5}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
