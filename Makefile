@@ -159,7 +159,7 @@ signoff: final
 	@status=0; $(MAKE) views || status=1; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Run each own check, and fail only on a miss that signoff/pending does not list
 # A pending row without a colon names an own check.

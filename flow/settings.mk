@@ -24,3 +24,5 @@ STAGE_TIMEOUT = 7200
 # Sign-off runs
 SIGNOFF_CONFIG = signoff/ldl.toml
 SIGNOFF_THREADS = 4
+# Extra flags of the whole run, such as --record or --release
+SIGNOFF_FLAGS ?=

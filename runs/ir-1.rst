@@ -65,7 +65,17 @@ The placement estimate read half the sign-off figure because the clock tree
 is not yet built, so the budget is judged once it stands. The remaining hot
 spot is where the rails end at a bank's edge and are fed from one side only,
 by the M5 strap up to 5.4 um away, with the leaf buffers of the bank's
-wrapper registers at the dead end. A denser M5 pitch there would take M3 and
-M4 tracks at the banks' pin edges, and was not tried. All figures rest on the
+wrapper registers at the dead end. The layout that was adopted (commit 4fc94be,
+runs/route-2.rst) read 2.87% on VDD and 1.56% on VSS at sign-off, at
+``clkbuf_leaf_393_clk_core`` (148.0, 57.0) um, the same dead end.
+
+A pair of 0.09 um M3 straps beside each macro side edge that faces cells (14
+straps, clear of the other net's M5 stacks, joined to the rails and up to M6)
+fed those dead ends and brought the estimate at the clock tree from 1.95% to
+1.09%. The north and south pins had to be kept off the straps, and detailed
+routing then converged slowly at the banks' pin edges and stopped with 91
+violations left after all its rounds, against none without the straps. The
+straps were taken out again. A denser M5 pitch there would take M3 and M4
+tracks at the banks' pin edges in the same way, and was not tried. All figures rest on the
 specification's macro powers, since the SRAM models carry no power, and are
 estimates.
