@@ -102,6 +102,7 @@ $(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 # Drop estimate of the grid once the clock tree stands
 ir-cts: $(FLOW_DIR)/12_cts.odb flow/ir.tcl
+	@mkdir -p $(FLOW_DIR)/ir
 	@STAGE_IN=$(FLOW_DIR)/12_cts.odb STAGE_OUT=$(FLOW_DIR)/ir/cts $(PLACE_ROUTE) flow/ir.tcl \
 	    > $(FLOW_DIR)/ir-cts.log 2>&1 || { tail -5 $(FLOW_DIR)/ir-cts.log; exit 1; }
 	@grep "^ir:" $(FLOW_DIR)/ir-cts.log
@@ -143,11 +144,6 @@ $(SYNTH_DIR)/final.gds: $(SYNTH_DIR)/final.def flow/gds.py
 	@klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ > $(SYNTH_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/gds.log; exit 1; }
 	@tail -1 $(SYNTH_DIR)/gds.log
-
-# Picture of the routed design
-runs/ldl_routed.png: $(SYNTH_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-	    > $(FLOW_DIR)/routed_picture.log 2>&1
 
 # Equivalence of the final netlist and the RTL
 equiv-final: $(FINAL).v

@@ -247,9 +247,10 @@ These came from the sign-off runs of the routed layout, after the RTL freeze.
      - 54 compare points of the pivot unit rest on random cycles in the
        sign-off rtl check, not on a proof.
      - low
-     - Proved by the equivalence tool on the final netlist and by a second
-       proof of the pivot unit's cones (runs/equiv-pivot.rst).
-     - ``make equiv-final`` and ``make equiv-pivot``.
+     - The three multiplier registers of the reciprocal are proved cone by
+       cone, by a unit-level equivalence proof and by applying every input
+       pattern; a changed gate in each cone is caught (runs/equiv-pivot.rst).
+     - ``make equiv-pivot`` and ``make equiv-pivot-fault``.
    * - L7
      - Port buffers stood up to 70 um from their pins after detailed
        placement, and timing repair removed some, so the Liberty models

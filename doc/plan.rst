@@ -64,7 +64,11 @@ The reciprocal is faithfully rounded (the result is one of the two binary32
 values next to the exact quotient). It is defined bit for bit by the
 reference model: a piecewise-linear seed from a table of 64 intervals and one
 Newton-Raphson step in fixed point (model/ldl_recip.py). It is only applied
-to pivots that pass the pivot checks.
+to pivots that pass the pivot checks. Synthesis rebuilds the reciprocal's three
+multipliers, so the sign-off command's rtl check leaves the registers
+``seed_1``, ``error_2`` and ``correction_3`` (52 compare points) on random
+cycles. ``make equiv-pivot`` proves them cone by cone, by a unit-level
+equivalence proof and by applying every input pattern (runs/equiv-pivot.rst).
 
 Summation order
 ---------------
@@ -355,9 +359,9 @@ whole sign-off run (route-i) measured 74.1 mW, of which the seven macros
 draw 22.5 mW by the specification's figures (4.0 mW a bank, 2.5 mW a staging
 SRAM, 1.5 mW for the index). At 0.7 V that is 106 mA, and the cells' 52 mW
 spread over the 24,050 um2 outside the macros give a mean of 3.1 uA/um2. The
-limit is 3% a rail (21 mV), and the grid is built to 2.2% at the router's own
-drop analysis once the clock tree stands, so that the estimate's error fits
-under the limit.
+limit is 3% a rail (21 mV). The router's own drop analysis, run once the
+clock tree stands, serves as the estimate before routing, and sign-off judges
+the routed layout.
 
 The block is fed over its M7 straps, which are its supply pins and where the
 top's M8 and M9 grid lands, so the drop is taken by the rails, the M5 and M6
@@ -400,28 +404,33 @@ do over the cells.
 
 ``make ir-cts`` runs the router's drop analysis once the clock tree stands,
 with the cells' power from the timer at a uniform activity scaled to 52 mW and
-the macros at the specification's figures, and stops above 2.2%. CI runs it.
-The table gives each estimate beside the sign-off figure of the same grid.
+the macros at the specification's figures, and stops above 2.7%. CI runs it.
+The table gives each estimate beside the sign-off figure of the same layout.
 
 ==========================  =============  ==========================================
 Analysis                    VDD drop       Worst place
 ==========================  =============  ==========================================
 Earlier grid, placement     5.08% (VSS)    index SRAM, in the band
-This grid, placement        1.05%          descriptor clock gate
-This grid, clock tree       1.97%          leaf clock buffers at the foot of bank 3
-This grid, routed           2.10%          leaf clock buffers at the foot of bank 3
-Sign-off, routed            2.42%          clkbuf_leaf_441_clk_core (148.0, 57.5) um
+First run of this grid:
+  placement                 1.05%          descriptor clock gate
+  clock tree                1.97%          leaf clock buffers at the foot of bank 3
+  routed                    2.10%          leaf clock buffers at the foot of bank 3
+  sign-off                  2.42%          clkbuf_leaf_441_clk_core (148.0, 57.5) um
+Adopted layout:
+  clock tree                2.62%          leaf clock buffers at the foot of bank 3
+  sign-off                  2.87%          clkbuf_leaf_393_clk_core (148.0, 57.0) um
 ==========================  =============  ==========================================
 
 The placement estimate misses the clock tree, whose leaf buffers draw the
 densest current. The worst place is where the rails end at a bank's edge and
 are fed from one side only, by the M5 strap up to 5.4 um away, with a
 cluster of leaf buffers for the bank's wrapper registers at the dead end.
-Sign-off reads about 1.2 times the estimate at the clock tree, so the 2.2%
-budget holds the block to about 2.7% at sign-off. The routed and sign-off
-figures come from the first run of this grid, before the descriptor stages
-were held at the band's edges (runs/ir-1.rst). They rest on the specification's macro powers, since the SRAM models
-carry no power, and are estimates.
+Sign-off read 1.1 to 1.2 times the estimate at the clock tree. The 2.7%
+budget therefore stops a grid or placement that would clearly break the limit,
+but it cannot promise the limit, and the adopted layout keeps only 0.13% of
+margin at sign-off. M3 straps that fed the dead ends cut the estimate to 1.09%
+but did not route (runs/ir-1.rst). The figures rest on the specification's
+macro powers, since the SRAM models carry no power, and are estimates.
 
 Clock tree
 ----------

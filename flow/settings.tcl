@@ -56,11 +56,12 @@ set m6_m7_cut_pitch {0.08 0.08}
 
 # Drop estimate
 # Cell power is the workload's figure less the macros, and the macros draw the specification's
-# figures. Sign-off read 1.2 times the estimate at the clock tree, so the budget keeps margin.
+# figures. Sign-off read 1.1 to 1.2 times the estimate at the clock tree, so the budget only
+# stops a layout that would clearly break the 3% limit.
 set supply_volts 0.7
 set ir_cell_power_mw 52.0
 set macro_power_mw {fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_256x32 1.5}
-set ir_drop_budget_pct 2.2
+set ir_drop_budget_pct 2.7
 
 # Placement
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.

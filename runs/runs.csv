@@ -22,3 +22,13 @@ route-h,00c1c84f4048,2,eco,47.18,0.00,3.36,0,0,19320,80509,33 clock buffers size
 route-i,00c1c84f4048,2,global route,-63.40,-582.52,9.15,0,,19299,80896,as route-h with the SRAM taps kept off gated branches
 route-i,00c1c84f4048,2,fill,8.63,0.00,9.97,0,0,19299,80896,detailed route closed; extracted wires
 route-i,00c1c84f4048,2,eco,5.92,0.00,2.58,0,0,19303,80922,28 clock buffers sized up; slew repair with 15% margin; adopted
+closure-a,00c1c84f4048,2,eco,-6.13,-27.44,10.80,0,0,19279,,new grid; hold to 10 ps at the tree and global route; sign-off checks setup +0.7 hold +10.3 drop 2.42% two slew pins
+closure-b,00c1c84f4048,2,fill,-71.16,-2791.88,8.56,0,0,,,hold repaired at global route alone; rejected
+closure-c,00c1c84f4048,2,eco,30.69,0.00,10.80,0,0,19240,,ECO removes surplus hold buffers; ECO hold margin 7 ps; second ECO round
+closure-d,00c1c84f4048,2,global route,,,,,,,,both descriptor stages held at the band's edges; global route stopped on congestion
+closure-e,00c1c84f4048,2,global route,-97.26,-1715.71,6.59,0,,,,second descriptor stage held at the east edge; 7366 gcell edges over the adjusted capacity; rejected
+closure-f,00c1c84f4048,2,eco,23.34,0.00,10.61,0,0,19212,,port buffers held at their pins; two ECO rounds; adopted
+closure-f,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,whole run at 4fc94be: FAIL on stale pending rows and record only; drop 2.87%
+closure-g,00c1c84f4048,2,eco,10.13,0.00,10.18,0,0,,,port buffers kept from removal; one slew pin at 391 ps; rejected
+closure-h,00c1c84f4048,2,detailed route,,,,0,91,,,M3 straps beside the macro side edges; 91 router violations left; rejected
+release-record,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,whole run with --record from a clean checkout of a90cee3: SIGNOFF PASS
