@@ -14,17 +14,17 @@ and the block uses the metal layers up to M7.
 What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
-Unless a figure names another run, it was measured on the layout of commit
-cecbd6a, which is the last layout that finished the flow. Later commits change
-the ECO and the placement of the descriptor stages, so measure again on the
-layout that you receive (see Clocks).
+Unless a figure names another run, it was measured on the layout of release
+1.0 (commit d2f2990, runs/release-1.0.rst). Measure again on the layout that
+you receive if it comes from another commit (see Clocks).
 
 Views
 -----
 
-``make signoff`` runs the flow to the final layout and its GDS, then the whole
-sign-off run and the project's own checks. ``make views`` then writes the
-views from that final layout without running the flow again. It stops if the
+``make signoff`` runs the flow to the final layout and its GDS, writes the
+views, then runs the whole sign-off and the project's own checks. ``make
+views`` alone writes the views from the final layout without running the flow
+again. It stops if the
 GDS is older than the final layout, in which case you run ``make final`` first.
 The text views are copied to views/ and the large ones stay in build/views/.
 ``make views-check`` compares each timing model with the block's own timing at
@@ -101,14 +101,14 @@ outside the block, so that it rises with every other rising edge of
 groups, and the paths between its CSRs and its core rely on that phase.
 Deliver both clock ports in phase.
 
-Each clock has its own tree inside the block, with 850 buffers on
+Each clock has its own tree inside the block, with 830 buffers on
 ``clk_core`` and 21 on ``clk_cfg``. The SRAMs hang on the ``clk_core`` tree
 ahead of the registers, to give their read paths time and to spare hold
 buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
 delay of ``clk_core`` by buffers at its root.
 
-The table gives the insertion delays from the port on the layout of commit
-cecbd6a, with the ECO stage's extracted parasitics and the functional
+The table gives the insertion delays from the port on the release layout,
+with the last ECO stage's extracted parasitics and the functional
 constraints. Minimum, mean and maximum come from the project's clock tree
 report and are late arrivals with the 5% late derate. The last column is
 sign-off's mean arrival, taken midway between early and late over the
@@ -119,23 +119,23 @@ parasitics. The port budgets count from that figure.
 Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
                                                                    (ps)
 ========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  352.7     425.4      473.5     396.1
-clk_core  FF      14,712 (7 SRAMs)  171.3     227.5      277.8     212.3
-clk_cfg   SS      122               464.5     467.2      471.8     439.5
-clk_cfg   FF      122               240.7     243.5      249.5     229.3
+clk_core  SS      14,712 (7 SRAMs)  349.6     416.3      486.4     387.8
+clk_core  FF      14,712 (7 SRAMs)  179.6     219.8      276.9     205.2
+clk_cfg   SS      122               429.6     432.3      438.4     406.6
+clk_cfg   FF      122               222.2     225.0      230.7     211.7
 ========  ======  ================  ========  =========  ========  ==============
 
 The earliest ``clk_core`` sinks are the SRAMs, which are clocked ahead of the
-registers' mean by 47 to 73 ps at SS and by 25 to 56 ps at FF. Once routed, ``clk_cfg``
-reaches its registers later than ``clk_core`` does, by 41.8 ps at SS and
-16.0 ps at FF in the report's means.
+registers' mean by 46 to 67 ps at SS and by 31 to 40 ps at FF. Once routed,
+``clk_cfg`` reaches its registers later than ``clk_core`` does, by 16.0 ps at
+SS and 5.2 ps at FF in the report's means.
 
 Balance your tree so that the registers that exchange data with the block are
 clocked at the sign-off mean of their own clock, at SS and at FF. To measure
 the insertion delays again on another layout, run the report once a corner::
 
     CLOCK_CORNER=SS CLOCK_SDC=constraints/ldl_func.sdc CLOCK_DEF=build/ldl/final.def \
-        CLOCK_SPEF=build/flow/16_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
+        CLOCK_SPEF=build/flow/17_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
         openroad -no_init -exit scripts/clock_tree_report.tcl
 
 The block was closed with the clock uncertainties below in both modes, with
@@ -282,7 +282,8 @@ bit at ``scan_out`` one chain length later, allowing for the chain's
 inversion. It runs without cell delays, so it checks the chains' order and
 connections, and the shift mode's constraints check their timing at sign-off.
 On the netlist of the layout of commit cecbd6a all eight chains passed with
-none of their 64 bits wrong.
+none of their 64 bits wrong, and the release run's own checks passed it on the
+release netlist.
 
 Power
 -----
@@ -304,51 +305,51 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record of the static drop (Static drop of the power grid, Results) gives
-these drops for the layout of commit cecbd6a at 0.7 V. The sign-off ir check
-holds each M7 strap at the supply over its whole length.
+The release run gave these drops at 0.7 V (Static drop of the power grid). The
+sign-off ir check holds each M7 strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
-Router's estimate         2.10%             1.14%             leaf clock buffers at the
-                                                              foot of bank 3
-Sign-off ir check         2.42% (16.9 mV)   1.44% (10.1 mV)   (148.0, 57.5) um, at the
+Router's estimate at the  2.62%             1.31%             leaf clock buffers at the
+clock tree                                                    foot of bank 3
+Sign-off ir check         2.87% (20.1 mV)   1.56% (10.9 mV)   (148.0, 57.0) um, at the
                                                               foot of bank 3
 ========================  ================  ================  ==========================
 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
-for the index SRAM, 22.5 mW in all) and are estimates. The block drew 74.1 mW
-at the bench's workload in the second whole sign-off run (route-i).
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 73.5 mW
+at the bench's workload in the release run.
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
 from the bumps to those straps, and along M7 between your M8 straps, comes on
-top of it. With the figures above, your grid has 0.58% (4.1 mV) left on VDD
-and 1.56% (10.9 mV) on VSS at the block.
+top of it. With the figures above, your grid has only 0.13% (0.9 mV) left on
+VDD and 1.44% (10.1 mV) on VSS at the block. The worst place is where the
+rails end at the west edge of bank 3 and are fed from one side only, so the
+top's own drop there counts most.
 
 Known misses and estimates
 --------------------------
 
-The block is not signed off. The last whole sign-off run (route-i) failed,
-and the misses that remain stand in the sign-off pending list:
+The whole sign-off run of release 1.0 passed (runs/release-1.0.rst). One of
+the project's own checks misses, and stands in the sign-off pending list:
 
-- Three pins exceed the 0.32 ns slew limit at SS in both modes (worst
-  rebuffer342/A at 0.349 ns), which the ECO's slew repair with a 15% margin
-  left in place.
-- The list still holds the drop of the earlier grid (5.04% on VDD and 3.55% on
-  VSS at the foot of the bank wall). The grid of this layout replaced it and
-  its sign-off ir check read 2.42%, but no whole run has confirmed that yet.
-- In the gate-level test ``minreset`` (seed 18) the final netlist reports a
-  descriptor corrupted near a core reset at core cycle 47 from every start,
-  while the synthesized netlist passes and the final netlist is proved
-  equivalent, so a race of the zero-delay run through the clock tree is
-  suspected but not shown.
+- The Liberty models differ from the block's own timing on ``s_axis_tvalid``
+  driven by a BUFx2, by 7.8 ps at SS and 6.3 ps at FF against a 3 ps
+  tolerance. Timing repair removed that port's buffer, and the model holds its
+  13.1 fF of port wire only as a pin capacitance. From an ideal edge every
+  compared port agrees within 0.6 ps. Keep 8 ps of margin on that input at the
+  top.
+
+The static drop leaves little of the limit to your grid (see Power), and the
+block's hold slack of 10.4 ps at FF leaves room for the 4 to 6 ps by which a
+top's flat timing reads hold inside a block worse than the block alone.
 
 The SRAM macros have typical timing views only, derated by 10% at each
 corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the layout of commit cecbd6a met setup by 0.7 ps at SS and
-hold by 10.3 ps at FF (Static drop of the power grid, Results). The drop
+sign-off's timing the release layout met setup by 30.0 ps at SS and hold by
+10.4 ps at FF. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.
