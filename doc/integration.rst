@@ -340,7 +340,7 @@ the project's own checks misses, and stands in the sign-off pending list:
   driven by a BUFx2, by 7.8 ps at SS and 6.3 ps at FF against a 3 ps
   tolerance. Timing repair removed that port's buffer, and the model holds its
   13.1 fF of port wire only as a pin capacitance. From an ideal edge every
-  compared port agrees within 0.6 ps. Keep 8 ps of margin on that input at the
+  compared port agrees within 1.1 ps. Keep 8 ps of margin on that input at the
   top.
 
 The static drop leaves little of the limit to your grid (see Power), and the

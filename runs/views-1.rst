@@ -181,3 +181,29 @@ What is not checked
   extraction rules hold one RC model.
 - The SRAMs have typical views only, so the clk_core minimum period of the
   models is an estimate.
+
+Release build
+-------------
+
+The views of release 1.0 were built by ``make signoff`` in a clean checkout
+(runs/release-1.0.rst), on the layout in which the port buffers stand within
+2.1 um of their pins (Closure of the routed layout, Port buffers). The
+check's own run there gave, in ps of slack (worst edge):
+
+======  ===================  =======  ==============  =============  ==========
+Corner  Port                 Wire fF  Setup block,    Hold block,    Largest
+                                      model           model          difference
+======  ===================  =======  ==============  =============  ==========
+SS      s_axis_tvalid        13.1     32.3, 24.5      112.5, 119.4   7.77
+SS      desc_in_data[110]    12.0     314.1, 312.4    91.2, 92.8     1.78
+FF      s_axis_tvalid        13.1     246.5, 240.2    59.9, 64.5     6.34
+FF      desc_in_data[110]    12.0     457.0, 454.9    57.1, 59.1     2.41
+======  ===================  =======  ==============  =============  ==========
+
+Every other port agreed within 1.02 ps with the driver, and every port within
+1.02 ps from an ideal edge, at both corners. The planted 5 ps arc was caught.
+``s_axis_tvalid`` still fails: timing repair removed its port buffer, and its
+13.1 fF of port wire stands in the model as a pin capacitance. Keeping port
+buffers from removal was tried and not adopted (runs/route-2.rst). The miss
+is listed in signoff/pending.
+
