@@ -3,30 +3,35 @@ Continuous integration path
 
 ``make ci`` runs the model tests, the bench under sign-off (with coverage and
 mutants), the layout through the scan stitch, the equivalence of the
-stitched netlist with the RTL, the early sign-off run on the stitched DEF and
-the Vt mix and floorplan checks, in that order, and stops at the first
-failure. It was measured from an empty build folder, in a copy of the work
-tree with an empty ``HOME`` and no ``../shared``, through ``bash .ci/run``,
-first on the LANES = 3 RTL with the bench alone and then on the LANES = 2 RTL
-with the final flow.
+stitched netlist with the RTL, the early sign-off run on the stitched DEF,
+the drop estimate once the clock tree stands and the Vt mix and floorplan
+checks, in that order, and stops at the first failure.
 
-===========================  ===========  ===========  ===============================
-Step                         LANES = 3    LANES = 2    Result at LANES = 2
-===========================  ===========  ===========  ===============================
-Model tests                  13 s         13 s         156 passed
-Bench step                   35 s         8 min 20 s   bench 15 of 15, coverage,
-                                                       mutants pass, lock N/A
-Synthesis to scan stitch     45 s         1 min        8 chains, 14,800 flops
-Equivalence                  18 s         1 min        equivalent, mode replace
-Early sign-off               3 min 25 s   3 min 45 s   SIGNOFF PARTIAL, sdc 21 of 21
-Vt mix and floorplan         12 s         12 s         both pass, 2 of 2 planted
-                                                       faults caught
-Whole ``make ci``            6 min 35 s   13 min 27 s  pass
-===========================  ===========  ===========  ===============================
+It was last measured on commit d2f2990 (release 1.0), through ``bash
+.ci/run`` in a fresh clone with an empty build folder, an empty ``HOME`` and
+no other environment than ``PATH``. The whole run took 12 min 17 s and
+passed. The first run of that day stopped at the drop estimate, whose report
+folder a clean build did not yet have, and that was mended in the Makefile.
 
-Nothing in the path reads ``HOME`` or ``../shared``. The lock check has
-nothing to compare without ``../shared/lock`` and reports N/A, which does not
-fail the run.
+The run's steps and results (the steps were not timed one by one):
+
+===========================  ==========================================
+Step                         Result
+===========================  ==========================================
+Model tests                  162 passed
+Bench step                   bench 15 of 15, coverage and mutants pass,
+                             locked limits equal
+Synthesis to scan stitch     8 chains
+Equivalence                  equivalent
+Early sign-off               SIGNOFF PARTIAL, 5 passed
+Drop estimate at the tree    VDD 2.62% within the 2.7% budget
+Vt mix and floorplan         both pass, 3 of 3 planted faults caught
+===========================  ==========================================
+
+Nothing in the path reads ``HOME``. The lock check compares the project's
+copy of the locked limits with the originals that the customer keeps beside
+the checkout. Where those are absent it has nothing to compare and reports
+N/A, which does not fail the run.
 
 Stage checks
 ------------
