@@ -32,3 +32,4 @@ closure-f,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,whole run at 4fc94
 closure-g,00c1c84f4048,2,eco,10.13,0.00,10.18,0,0,,,port buffers kept from removal; one slew pin at 391 ps; rejected
 closure-h,00c1c84f4048,2,detailed route,,,,0,91,,,M3 straps beside the macro side edges; 91 router violations left; rejected
 release-record,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,whole run with --record from a clean checkout of a90cee3: SIGNOFF PASS
+release-1.0,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,make signoff with --release from a clean checkout of d2f2990: SIGNOFF PASS

@@ -8,57 +8,94 @@ multiply-add lanes, a pivot unit with a faithful reciprocal, and seven SRAM
 macros. It is one flat block, `ldl`, on ASAP7 at 933 MHz (`clk_core`), with
 AXI4-Lite configuration on `clk_cfg` at half that rate.
 
-![Routed layout](runs/ldl_routed.png)
+![Final layout](runs/ldl_final.png)
 
-The picture is the routed LANES = 2 layout of run route-h, with
-signal wires on M2 to M6 shown.
+The picture is the final layout of the release run, drawn by scripts/picture.py
+from the final DEF (`make picture`): standard cells coloured by unit, the
+seven SRAM macros outlined and named, the 30 um descriptor band dotted and the
+pins outside the die. runs/ldl_congestion.png maps the global-route congestion
+of the same run.
 
 The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst, and the review table is doc/design_review.rst.
+doc/interface.rst, the integration notes for the chip team are in
+doc/integration.rst, and the review table is doc/design_review.rst.
 
 ## Targets and results
 
-The figures below come from the sign-off command's whole run on the routed
-layout of flow commit be907e9 (RTL commit 39ddc42, LANES = 2; runs/signoff.rst),
-unless the source column says otherwise. The SRAM macros have typical timing
-views only, so every timing figure that touches them is an estimate.
+The figures below come from the release run (runs/release-1.0.rst): `make
+signoff` from a clean checkout of commit d2f2990, which rebuilt the
+layout from synthesis and ran the whole sign-off and the project's own
+checks. The SRAM macros have typical timing views and no power model, so
+every timing figure that touches them, the power and the drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact with the model | 34 cases, 11 bench runs pass on the RTL | sign-off bench |
+| Function | bit-exact with the model | 34 cases, 11 bench runs pass on the RTL and on both netlists | sign-off bench, gatesim |
 | Throughput | 216 lane cycles a 6x6 update | 108 cycles at 2 lanes (216) | bench workload |
 | Pivot loop | at most 13 cycles | 11 cycles | tests/unit/pivot |
 | Coverage | 90% lines and branches | 99.2% lines, 97.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
-| Size | about 50,000 cells | 68,563 synthesized, about 80,500 placed | sign-off size, runs/route-1.rst |
-| Setup, every mode and corner | slack >= 0 at 1,072 ps | +77.6 ps | sign-off slack |
-| Hold, every mode and corner | slack >= 0 | +4.1 ps | sign-off slack |
-| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 1.9%, RVT 92.6% at placement | scripts/vt_mix.py |
-| Outline | 1.6:1, 54% | 223.83 x 140.40 um, 54.0% | scripts/check_floorplan.py |
+| Size | about 50,000 cells | 68,563 synthesized, 79,907 in the final layout | sign-off size, views/ldl_vt_mix.rst |
+| Outline | 223.830 x 140.400 um (31,426 um2) | 223.830 x 140.400 um | sign-off goals |
+| Setup, every mode and corner | slack >= 0 at 1,072 ps | +30.0 ps (func SS) | sign-off slack |
+| Hold, every mode and corner | slack >= 0, 5 ps for a top | +10.4 ps (FF, both modes) | sign-off slack |
+| Slew, load, port skew | Liberty, 0.32 ns | no pin over a limit | sign-off electrical, clocks |
+| Static drop | 3% a rail | 2.87% on VDD, 1.56% on VSS | sign-off ir, runs/ir-1.rst |
+| Power at the workload | | 73.5 mW | sign-off power |
+| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 2.8%, RVT 90.7% | views/ldl_vt_mix.rst |
 | Routing, DRC, LVS | clean | clean | sign-off routing, drc, lvs |
-| Gate simulation, equivalence | pass | fail: two banks clocked from a gated branch | runs/signoff.rst |
-| Port skew, slew | 53.6 ps, 0.32 ns | 69 ps, 0.393 ns (9 pins) | sign-off clocks, electrical |
-| Power, IR drop | 3% a rail | not measured (workload fails on the netlist) | sign-off power, ir |
+| Equivalence | proved | proved; the 52 reciprocal points that the rtl check leaves on random cycles are proved by `make equiv-pivot` | sign-off equiv, rtl; runs/equiv-pivot.rst |
+| Liberty models | within a few ps of the block | within 1.1 ps from an ideal edge; one port 7.8 ps off when driven | runs/views-1.rst |
 
 ## Status
 
-The design is not signed off. The whole sign-off run ended SIGNOFF FAIL, and
-every miss stands in signoff/pending with its figure.
+Release 1.0 is commit d2f2990. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit rebuilt the layout from synthesis, and the whole
+sign-off run ended in SIGNOFF PASS with the release bars. Of the project's own
+checks all passed but one, the comparison of the Liberty models with the
+block, which is listed in signoff/pending. Since a project script still
+misses, the design is not signed off in full, though the sign-off command
+passes it.
 
 Closed: the specification, the model, the full RTL at LANES = 2 (frozen at
-39ddc42), the bench with coverage and mutants, the constraints for both
-modes, and the layout to a routed, filled GDS with no router violation, DRC
-and LVS clean, meeting setup and hold in every mode and corner. CI runs the
-bench, coverage, mutants, the flow through placement and scan stitch, the
-equivalence check, the early sign-off run and the floorplan and Vt checks in
-about 13 minutes (runs/ci.rst).
+39ddc42 and unchanged since), the bench with coverage and mutants, the
+constraints of both modes, and the layout in the frozen outline, routed and
+filled with no router violation, DRC and LVS clean. The static drop is within
+its limit since the grid feeds the descriptor band (runs/ir-1.rst), the slew
+misses and the hold margin were closed by a second ECO round and hold repair
+before routing (runs/route-2.rst), the gate-level failure was the bench's
+(runs/gatesim-1.rst), and the reciprocal's registers that sign-off's rtl
+check leaves on random cycles are proved by `make equiv-pivot`
+(runs/equiv-pivot.rst). The hand-off views, the integration notes and the
+Vt-mix report are in. CI runs in about 12 minutes (runs/ci.rst).
 
-Open, in order: the clock tree stage clocks two factor banks from a gated
-branch of the tree, which breaks gate simulation, equivalence, power and IR
-drop (runs/signoff.rst gives the fix, which has not been run yet); the port
-register skew and nine slew misses; the own checks on the final layout; the
-record of the sign-off figures; and the cell count, well over the planned
-50,000 (doc/plan.rst, Lane count).
+Open:
+- The Liberty models read `s_axis_tvalid` 7.8 ps off the block's own timing
+  when it is driven by a BUFx2, against a 3 ps tolerance, because timing
+  repair removed that port's buffer (runs/views-1.rst). The top should keep
+  8 ps of margin on that input.
+- The drop keeps only 0.13% of the 3% limit on VDD, at the dead end of the
+  rails beside bank 3. M3 straps there cut the estimate by half but did not
+  route (runs/ir-1.rst).
+- The cell count, 68,563 synthesized and 79,907 in the final layout, is well over the
+  planned 50,000 (doc/plan.rst, Lane count). The locked limit is 100,000.
+- The SRAM macros have typical timing views and no power model, so the
+  figures that rest on them are estimates.
+
+## Views
+
+`make views` builds the hand-off views from the final database, and `make
+signoff` builds them too. views/README.rst says what each holds and how it
+was made.
+
+| View | File |
+|---|---|
+| GDS, netlist, SPEF at SS (max RC) and FF (min RC) | build/views/ |
+| LEF abstract | views/ldl.lef |
+| Liberty models at SS and FF | views/ldl_ss.lib, views/ldl_ff.lib |
+| Hand-off SDC of each mode | views/ldl_func.sdc, views/ldl_shift.sdc |
+| Pin order | views/ldl_pins.rst |
+| Vt mix by unit | views/ldl_vt_mix.rst |
 
 ## Using the repository
 
@@ -67,14 +104,19 @@ record of the sign-off figures; and the cell count, well over the planned
 | `make model` | self-tests of the fma, reciprocal and job-level models |
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | the bench on the RTL under the sign-off command |
-| `make ci` | what CI runs (`bash .ci/run` calls it): the bench with coverage and mutants, the flow through global placement, equivalence of that netlist with the RTL, the early sign-off run on the placed layout, and the floorplan and Vt checks |
+| `make ci` | what CI runs (`bash .ci/run` calls it): the bench with coverage and mutants, the flow through the scan stitch, equivalence of that netlist with the RTL, the early sign-off run on the placed layout, the drop estimate once the clock tree stands, and the floorplan and Vt checks |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own checks |
+| `make final` | the whole flow to the final DEF and GDS, two ECO rounds included |
+| `make views` | the hand-off views of the final database; `make views-check` compares the Liberty models with the block |
+| `make picture`, `make pin-order`, `make vt-report` | the layout and congestion pictures, the pin order and the Vt-mix report of the final layout |
+| `make equiv-pivot` | proves the reciprocal's seed, error and correction registers in the final netlist cone by cone, in about 42 minutes; `make equiv-pivot-fault` does the same on a copy with one gate changed, which must fail |
+| `make signoff` | the whole flow to GDS, the views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the run |
 
 The test command is `make ci`.
 
-The project needs these tools on the PATH: `signoff` (the sign-off command,
-which judges every result; only its SIGNOFF PASS is signed off), the team's
+The project needs these tools on the PATH, first of all `signoff` (the
+sign-off command, which judges every result; only its SIGNOFF PASS is signed
+off), then the team's
 synthesis, place-and-route, simulation and equivalence tools, which tools/
 names with their versions and the step each one runs (tools/README.rst),
 and the open tools OpenROAD, Yosys, Verilator, KLayout and Python 3 with
