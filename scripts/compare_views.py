@@ -13,7 +13,11 @@ PLANTED_PS = 5.0
 PORTS = {
     "s_axis": ["s_axis_tvalid", "s_axis_tdata[63]", "s_axis_tready"],
     "m_axis": ["m_axis_tready", "m_axis_tvalid", "m_axis_tdata[0]"],
-    "desc": ["desc_in_valid", "desc_in_data[110]", "desc_in_data[255]", "desc_out_valid", "desc_out_data[0]"],
+    "desc": ["desc_in_valid", "desc_in_data[110]", "desc_in_data[255]", "desc_out_valid", "desc_out_data[0]",
+             # Inputs that carried more than 2 fF of port wire in release 1.0, besides the samples above
+             "desc_in_data[26]", "desc_in_data[36]", "desc_in_data[117]", "desc_in_data[124]", "desc_in_data[127]",
+             "desc_in_data[130]", "desc_in_data[156]", "desc_in_data[188]", "desc_in_data[226]",
+             "desc_in_data[234]", "desc_in_data[235]"],
     "s_axil": ["s_axil_awvalid", "s_axil_wdata[0]", "s_axil_rready", "s_axil_rdata[0]", "s_axil_bvalid"],
     "irq": ["irq"],
 }
