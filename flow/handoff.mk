@@ -1,12 +1,16 @@
 # Hand-off views of the final layout
 
-.PHONY: picture pin-order vt-report
+.PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without
 
 # Name the build files by their full paths as prerequisites, which no rule makes, so that
 # these views follow a finished flow run but never start one. A missing file stops make.
 HANDOFF_RUN = $(shell git rev-parse --short HEAD)
 HANDOFF_DEF = $(SYNTH_DIR)/final.def
-HANDOFF_ROUTE = $(FLOW_DIR)/13_global_route
+HANDOFF_ROUTE = $(FLOW_DIR)/congestion/final
+# The placement of the release before the port ECO, whose trial route the final one is compared to
+RELEASED_PLACEMENT = $(FLOW_DIR)/17_eco
+# East of bank 3, where the release's route was most congested, in um
+CONGESTION_BOX = 160 40 223.83 140.4
 handoff_inputs = $(abspath $(1))
 
 # Pictures of the final layout and of its global route congestion
@@ -38,3 +42,50 @@ views/ldl_vt_mix.rst: $(call handoff_inputs,$(HANDOFF_DEF) $(SYNTH_DIR)/synth.v 
 	@mkdir -p $(dir $@)
 	python3 scripts/vt_mix.py --def $(HANDOFF_DEF) --hier $(SYNTH_DIR)/synth_hier.v --synth $(SYNTH_DIR)/synth.v \
 	    --run $(HANDOFF_RUN) --report $@
+
+# Trial global routes from scratch, congestion allowed, of the released placement and of the
+# final one, with their overflow east of bank 3 as a report; then the check that the nets that
+# the ECO routed again lay no more wire there than before, after a reversed pair is seen to fail
+congestion-compare: $(HANDOFF_ROUTE).congestion.rpt $(FLOW_DIR)/congestion/released.congestion.rpt \
+        scripts/congestion_count.py scripts/route_diff.py
+	python3 scripts/congestion_count.py --before $(FLOW_DIR)/congestion/released.congestion.rpt \
+	    --after $(HANDOFF_ROUTE).congestion.rpt --box $(CONGESTION_BOX) --label "east of bank 3"
+	python3 scripts/route_diff.py --before $(FINAL).def --after $(RELEASED_PLACEMENT).def \
+	    --box $(CONGESTION_BOX) --label "east of bank 3" > $(FLOW_DIR)/congestion/reversed.txt || true
+	grep "FAIL, the change lays more wire" $(FLOW_DIR)/congestion/reversed.txt
+	python3 scripts/route_diff.py --before $(RELEASED_PLACEMENT).def --after $(FINAL).def \
+	    --box $(CONGESTION_BOX) --label "east of bank 3"
+
+$(FLOW_DIR)/congestion/final.congestion.rpt: $(call handoff_inputs,$(FINAL).def) flow/congestion.tcl
+	@mkdir -p $(dir $@)
+	STAGE_IN=$(FINAL).odb STAGE_OUT=$(FLOW_DIR)/congestion/final $(PLACE_ROUTE) flow/congestion.tcl \
+	    > $(FLOW_DIR)/congestion/final.log 2>&1 || { tail -5 $(FLOW_DIR)/congestion/final.log; exit 1; }
+	cp $(FINAL).def $(FLOW_DIR)/congestion/final.def
+
+$(FLOW_DIR)/congestion/released.congestion.rpt: $(call handoff_inputs,$(RELEASED_PLACEMENT).def) flow/congestion.tcl
+	@mkdir -p $(dir $@)
+	STAGE_IN=$(RELEASED_PLACEMENT).odb STAGE_OUT=$(FLOW_DIR)/congestion/released $(PLACE_ROUTE) flow/congestion.tcl \
+	    > $(FLOW_DIR)/congestion/released.log 2>&1 || { tail -5 $(FLOW_DIR)/congestion/released.log; exit 1; }
+
+# Cells that layout repair added, by kind, path class and unit
+repair-cells: $(call handoff_inputs,$(HANDOFF_DEF) $(SYNTH_DIR)/synth.v) scripts/repair_cells.py
+	python3 scripts/repair_cells.py --def $(HANDOFF_DEF) --synth $(SYNTH_DIR)/synth.v --report $(SYNTH_DIR)/repair_cells.txt
+
+# Hold into one endpoint with and without given hold buffers, at the fast corner of each mode,
+# on the released layout before the port ECO
+HOLD_ENDPOINT = u_ingress.write_data[36]$$_DFFE_PP_/D
+HOLD_BUFFERS = hold13842 hold13843 hold13844
+hold_mode_func = constraints/ldl_func.sdc constraints/ldl_func_signoff.sdc
+hold_mode_shift = constraints/ldl_shift.sdc
+hold_mode_flow = constraints/ldl_func.sdc
+
+hold-without: $(call handoff_inputs,$(RELEASED_PLACEMENT).def) scripts/hold_without.tcl
+	@mkdir -p $(FLOW_DIR)/hold
+	@for mode in flow func shift; do \
+	    case $$mode in func) sdc="$(hold_mode_func)";; shift) sdc="$(hold_mode_shift)";; *) sdc="$(hold_mode_flow)";; esac; \
+	    HOLD_MODE=$$mode HOLD_SDC="$$sdc" HOLD_SPEF=$(RELEASED_PLACEMENT).spef HOLD_ENDPOINT='$(HOLD_ENDPOINT)' \
+	    HOLD_BUFFERS="$(HOLD_BUFFERS)" STAGE_IN=$(RELEASED_PLACEMENT).odb STAGE_OUT=$(FLOW_DIR)/hold/$$mode \
+	    $(PLACE_ROUTE) scripts/hold_without.tcl > $(FLOW_DIR)/hold/$$mode.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/hold/$$mode.log; exit 1; }; \
+	    grep -h "^hold_without:" $(FLOW_DIR)/hold/$$mode.log; \
+	done

@@ -110,6 +110,27 @@ set eco_surplus_rounds 60
 # Sign-off read setup 7 ps better than the ECO's own extraction, so paths within this guard of
 # the margin also lose surplus hold buffers.
 set eco_setup_guard 10
+# ECO rounds whose hold repair also pads endpoints that meet the margin narrowly (the release's
+# two rounds); later rounds repair hold only where it misses.
+set eco_pad_hold_stages {16_eco 17_eco}
+
+# Port ECO
+# Each signal port's first cell (an input) or last driver (an output) stands at its pin, so that a
+# timing model, which holds the port's wire as a pin capacitance, times it as the block does.
+# A port whose cell lies farther than the distance gets a buffer just inside its pin, the
+# smallest of the sizes that gives an edge within the slew at the slow corner; a port whose
+# cell is near but whose wire exceeds the target is routed again. Distances are in um, the
+# wire in fF and the edge in ps.
+set port_clock_ports {clk_core clk_cfg}
+set port_cell_distance 5.0
+set port_wire_target 3.0
+set port_buffer_inset 0.5
+set port_buffer_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set port_buffer_slew 60
+set port_neighbour_window 3.0
+set port_macro_gap 0.2
+set port_hold_rounds 900
+set port_hold_guard 3.0
 
 # Scan
 set scan_chains 8

@@ -11,7 +11,7 @@ view_corner_ss = slow
 view_corner_ff = fast
 VIEW_COPIES = views/ldl.lef views/ldl_ss.lib views/ldl_ff.lib $(HANDOFF_MODES:%=views/ldl_%.sdc)
 
-.PHONY: views views-check
+.PHONY: views views-check port-wires
 
 views: $(VIEWS_DIR)/ldl.gds $(VIEWS_DIR)/ldl.v $(VIEWS_DIR)/ldl_ss.spef $(VIEWS_DIR)/ldl_ff.spef $(VIEW_COPIES)
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_DB).odb, text views copied to views/"
@@ -77,3 +77,16 @@ views-check: views
 	$(COMPARE_VIEWS) --corner SS --spef $(VIEWS_DIR)/ldl_ss.spef --model views/ldl_ss.lib --plant || status=1; \
 	$(COMPARE_VIEWS) --corner FF --spef $(VIEWS_DIR)/ldl_ff.spef --model views/ldl_ff.lib || status=1; \
 	exit $$status
+
+# Wire and distance of every signal port on the final layout, judged at the sign-off run's slow
+# extraction, after a planted long wire on one port is seen to fail. The flow's own extraction
+# is reported beside it.
+SIGNOFF_OUT ?= build/signoff/ldl
+PORT_WIRES = python3 scripts/port_wires.py --def $(SYNTH_DIR)/final.def
+PORT_WIRES_PLANT = s_axis_tdata[0]
+
+port-wires: $(SYNTH_DIR)/final.def $(VIEWS_DIR)/ldl_ss.spef scripts/port_wires.py
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "port-wires: no $(SIGNOFF_OUT)/parasitics/SS.spef, run the sign-off first"; exit 1; }
+	$(PORT_WIRES) --spef $(SIGNOFF_OUT)/parasitics/SS.spef --plant '$(PORT_WIRES_PLANT)'
+	-$(PORT_WIRES) --spef $(VIEWS_DIR)/ldl_ss.spef --report $(VIEWS_DIR)/port_wires_flow.txt | tail -3
+	$(PORT_WIRES) --spef $(SIGNOFF_OUT)/parasitics/SS.spef --report $(VIEWS_DIR)/port_wires.txt
