@@ -259,4 +259,64 @@ These came from the sign-off runs of the routed layout, after the RTL freeze.
      - Port buffers join the lane strip where their pin lies in it, stand
        firm while placement is improved, and are kept.
      - ``make views-check`` (runs/views-1.rst).
-
+   * - L8
+     - Release 1.0's Liberty models read 13 descriptor inputs up to 9.0 ps
+       off the block's own timing with a BUFx2 driver (desc_in_data[235]);
+       the model comparison sampled 17 ports and saw only s_axis_tvalid.
+       Timing repair had replaced their port buffers by cells up to 93 um
+       from the pins, leaving up to 18.2 fF of port wire.
+     - high
+     - A port ECO stage puts a buffer 0.5 um inside each pin whose cell
+       stands over 5 um away, sized to its load; the comparison now takes
+       every port that carried over 2 fF in 1.0.
+     - ``make views-check`` (28 ports) and ``make port-wires`` among the own
+       checks (runs/eco-1.1.rst).
+   * - L9
+     - s_axis_tvalid's port carried 13.1 fF: its pin stands 29 nm from
+       u_stage1's M1 to M4 obstruction, so its wire can take no via until the
+       macro ends 42 um south, and the route went down that edge and back up
+       to the port buffer at the pin.
+     - medium
+     - The port's buffer stands where the macro ends, so only the run along
+       the edge is port wire: 4.90 fF at sign-off's extraction, 2.44 ps of
+       model difference. The pin could not move in this release; the pin
+       placement should keep ingress pins off the staging SRAMs' edges when
+       the pins may next move.
+     - ``make port-wires`` (limit 5 fF, margin 0.10 fF) and ``make
+       views-check`` (runs/eco-1.1.rst).
+   * - L10
+     - Three hold buffers sat on the worst setup path of 1.0
+       (s_axis_tvalid to u_ingress.write_data[36]); without them hold into
+       that register is -12.8 ps at FF, with them +31.5 ps. The tree stage
+       added them on estimated clock arrivals, and the ECO took surplus hold
+       buffers only off paths that missed setup.
+     - low
+     - The port stage takes off every hold buffer on a port path whose hold
+       slack at each corner, less its delay there, keeps the 7 ps margin plus
+       3 ps: 264 of 830 came off, one of the three among them.
+     - ``make hold-without``; sign-off slack, hold +9.8 ps at FF in both
+       modes (runs/eco-1.1.rst).
+   * - L11
+     - The ECO's hold repair also pads endpoints that meet the margin
+       narrowly; a third round with it put 181 buffers back on the paths
+       that the port stage had just cleared.
+     - low
+     - ECO rounds after the port stage repair hold only where it misses; the
+       two rounds of 1.0 keep the padding, so the 1.0 layout rebuilds equal
+       (same DEF hash).
+     - ``make final`` (``19_eco`` log); runs/eco-1.1.rst.
+   * - L12
+     - A trial global route on a routed database reused the old congestion
+       markers, so two layouts compared equal whatever they held.
+     - low
+     - The trial route takes up every signal wire in its session first; the
+       ECO's own effect is judged from the wire that its changed nets lay in
+       the congested area, which must not grow.
+     - ``make congestion-compare``, which also sees a reversed pair fail.
+   * - L13
+     - The release 1.0 picture, pin order and Vt-mix report named commit
+       a90cee3, not the release run.
+     - low
+     - Release 1.1 draws them in its record run and shows by the final DEF's
+       hash that the release run rebuilt the same layout.
+     - runs/release-1.1.rst.

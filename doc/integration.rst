@@ -15,8 +15,32 @@ What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
 Unless a figure names another run, it was measured on the layout of release
-1.0 (commit d2f2990, runs/release-1.0.rst). Measure again on the layout that
-you receive if it comes from another commit (see Clocks).
+1.1 (runs/release-1.1.rst). Measure again on the layout that you receive if it
+comes from another commit (see Clocks).
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is an ECO of release 1.0 (commit d2f2990) on its routed layout
+(runs/eco-1.1.rst). For your top:
+
+- No pin moved or changed layer or size, and views/ldl.lef is byte-equal to
+  1.0's. views/ldl_pins.rst differs only in the commit that it names.
+- Every signal port's first cell (an input) or last driver (an output) now
+  stands at its pin. 13 ``desc_in_data`` inputs had up to 18.2 fF of port wire
+  to cells up to 93 um inside; each has a buffer 0.5 um inside its pin, and
+  carries at most 1.0 fF. ``s_axis_tvalid`` carries 4.90 fF, along the edge of
+  u_stage1 (see Known misses and estimates). The pin capacitance of these
+  inputs in the Liberty models dropped accordingly.
+- The Liberty models and the hand-off constraints are rebuilt. The models now
+  agree with the block's own timing within 2.44 ps with a BUFx2 driver and
+  0.17 ps from an ideal edge on 28 ports at SS and FF; in 1.0
+  ``desc_in_data[235]`` read 9.0 ps off and ``s_axis_tvalid`` 7.8 ps. The
+  8 ps margin that 1.0 asked for on ``s_axis_tvalid`` is no longer needed.
+- The clock arrivals that the constraints name moved by at most 0.2 ps; the
+  clock trees are unchanged but for two leaf nets routed again.
+- Setup at sign-off is +44.8 ps (1.0: +30.0), hold +9.8 ps at FF in both
+  modes (1.0: +10.4), the drop and power are unchanged.
 
 Views
 -----
@@ -107,20 +131,21 @@ ahead of the registers, to give their read paths time and to spare hold
 buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
 delay of ``clk_core`` by buffers at its root.
 
-The table gives the insertion delays from the port on the release layout,
+The table gives the insertion delays from the port on the release 1.1 layout,
 with the last ECO stage's extracted parasitics and the functional
 constraints. Minimum, mean and maximum come from the project's clock tree
 report and are late arrivals with the 5% late derate. The last column is
 sign-off's mean arrival, taken midway between early and late over the
-registers by the sign-off command's own procedure on the same layout and
-parasitics. The port budgets count from that figure.
+registers by the sign-off command's own procedure, on the release 1.0 layout
+and parasitics and not measured again on 1.1, whose other columns moved by at
+most 0.1 ps. The port budgets count from that figure.
 
 ========  ======  ================  ========  =========  ========  ==============
 Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
                                                                    (ps)
 ========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  349.6     416.3      486.4     387.8
-clk_core  FF      14,712 (7 SRAMs)  179.6     219.8      276.9     205.2
+clk_core  SS      14,712 (7 SRAMs)  349.6     416.4      486.5     387.8
+clk_core  FF      14,712 (7 SRAMs)  179.6     219.9      276.9     205.2
 clk_cfg   SS      122               429.6     432.3      438.4     406.6
 clk_cfg   FF      122               222.2     225.0      230.7     211.7
 ========  ======  ================  ========  =========  ========  ==============
@@ -135,7 +160,7 @@ clocked at the sign-off mean of their own clock, at SS and at FF. To measure
 the insertion delays again on another layout, run the report once a corner::
 
     CLOCK_CORNER=SS CLOCK_SDC=constraints/ldl_func.sdc CLOCK_DEF=build/ldl/final.def \
-        CLOCK_SPEF=build/flow/17_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
+        CLOCK_SPEF=build/flow/19_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
         openroad -no_init -exit scripts/clock_tree_report.tcl
 
 The block was closed with the clock uncertainties below in both modes, with
@@ -282,8 +307,8 @@ bit at ``scan_out`` one chain length later, allowing for the chain's
 inversion. It runs without cell delays, so it checks the chains' order and
 connections, and the shift mode's constraints check their timing at sign-off.
 On the netlist of the layout of commit cecbd6a all eight chains passed with
-none of their 64 bits wrong, and the release run's own checks passed it on the
-release netlist.
+none of their 64 bits wrong, and the own checks of the 1.0 and 1.1 runs
+passed it on their final netlists.
 
 Power
 -----
@@ -305,7 +330,8 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The release run gave these drops at 0.7 V (Static drop of the power grid). The
+The record run of release 1.1 gave these drops at 0.7 V, as release 1.0 did
+(Static drop of the power grid). The
 sign-off ir check holds each M7 strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
@@ -320,7 +346,7 @@ Sign-off ir check         2.87% (20.1 mV)   1.56% (10.9 mV)   (148.0, 57.0) um, 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
 for the index SRAM, 22.5 mW in all) and are estimates. The block drew 73.5 mW
-at the bench's workload in the release run.
+at the bench's workload in the record run of release 1.1.
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
@@ -333,23 +359,24 @@ top's own drop there counts most.
 Known misses and estimates
 --------------------------
 
-The whole sign-off run of release 1.0 passed (runs/release-1.0.rst). One of
-the project's own checks misses, and stands in the sign-off pending list:
+The whole sign-off run of release 1.1 passed, and every one of the project's
+own checks with it (runs/release-1.1.rst). Two figures stand close to their
+limits:
 
-- The Liberty models differ from the block's own timing on ``s_axis_tvalid``
-  driven by a BUFx2, by 7.8 ps at SS and 6.3 ps at FF against a 3 ps
-  tolerance. Timing repair removed that port's buffer, and the model holds its
-  13.1 fF of port wire only as a pin capacitance. From an ideal edge every
-  compared port agrees within 1.1 ps. Keep 8 ps of margin on that input at the
-  top.
+- ``s_axis_tvalid``'s pin stands 29 nm west of u_stage1's obstruction, so its
+  wire must run 42 um down the macro's edge on M3 before any via fits. Its
+  first cell stands where the macro ends, and the port carries 4.90 fF at the
+  sign-off extraction (limit 5 fF) and 5.62 fF at the flow's own. Its model
+  agrees with the block within 2.44 ps. A move of that pin 0.2 um west, if
+  your floorplan ever allows one, would free it.
 
 The static drop leaves little of the limit to your grid (see Power), and the
-block's hold slack of 10.4 ps at FF leaves room for the 4 to 6 ps by which a
+block's hold slack of 9.8 ps at FF leaves room for the 4 to 6 ps by which a
 top's flat timing reads hold inside a block worse than the block alone.
 
 The SRAM macros have typical timing views only, derated by 10% at each
 corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the release layout met setup by 30.0 ps at SS and hold by
-10.4 ps at FF. The drop
+sign-off's timing the release 1.1 layout met setup by 44.8 ps at SS and hold
+by 9.8 ps at FF. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.

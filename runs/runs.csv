@@ -33,3 +33,9 @@ closure-g,00c1c84f4048,2,eco,10.13,0.00,10.18,0,0,,,port buffers kept from remov
 closure-h,00c1c84f4048,2,detailed route,,,,0,91,,,M3 straps beside the macro side edges; 91 router violations left; rejected
 release-record,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,whole run with --record from a clean checkout of a90cee3: SIGNOFF PASS
 release-1.0,00c1c84f4048,2,sign-off,30.05,0.00,10.37,0,0,19212,,make signoff with --release from a clean checkout of d2f2990: SIGNOFF PASS
+eco-trial-a,00c1c84f4048,2,port ECO,,,,0,0,,,port buffers and long port wires routed again on the 1.0 routed layout; s_axis_tvalid 14.0 fF; rejected
+eco-trial-c,00c1c84f4048,2,port ECO,,,,0,0,,,spacing rule on s_axis_tvalid's port net; 5.61 fF; rejected
+eco-trial-f,00c1c84f4048,2,port ECO,,,,0,0,,,hold buffers judged on the fast corner alone; slow hold 5.3 ps and 182 put back; rejected
+eco-a,00c1c84f4048,2,final ECO,33.80,0.00,10.61,0,0,,,port ECO stage and a third ECO round on the 1.0 routed layout (commit 691706d); own extraction
+eco-a-signoff,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,,slack and electrical only on eco-a: 36 of 36 and 13 of 13
+record-1.1,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,79658,make signoff with --record on 51c9713: SIGNOFF PASS; own checks all pass

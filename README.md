@@ -10,11 +10,13 @@ AXI4-Lite configuration on `clk_cfg` at half that rate.
 
 ![Final layout](runs/ldl_final.png)
 
-The picture is the final layout of the release run, drawn by scripts/picture.py
-from the final DEF (`make picture`): standard cells coloured by unit, the
-seven SRAM macros outlined and named, the 30 um descriptor band dotted and the
-pins outside the die. runs/ldl_congestion.png maps the global-route congestion
-of the same run.
+The picture is the final layout of release 1.1, drawn by scripts/picture.py
+from the final DEF (`make picture`) in the record run of commit 51c9713, whose
+final DEF the release run rebuilt byte-equal (runs/release-1.1.rst): standard
+cells coloured by unit, the seven SRAM macros outlined and named, the 30 um
+descriptor band dotted and the pins outside the die. runs/ldl_congestion.png
+maps the congestion of a trial global route from scratch of the same layout
+(`make congestion-compare`).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the integration notes for the chip team are in
@@ -22,11 +24,13 @@ doc/integration.rst, and the review table is doc/design_review.rst.
 
 ## Targets and results
 
-The figures below come from the release run (runs/release-1.0.rst): `make
-signoff` from a clean checkout of commit d2f2990, which rebuilt the
-layout from synthesis and ran the whole sign-off and the project's own
-checks. The SRAM macros have typical timing views and no power model, so
-every timing figure that touches them, the power and the drop are estimates.
+The figures below come from the record run of release 1.1
+(runs/release-1.1.rst): `make signoff SIGNOFF_FLAGS=--record` on commit
+51c9713, which rebuilt the layout from synthesis, ran the whole sign-off and
+the project's own checks. The release run from a clean checkout follows this
+commit. The SRAM macros have typical
+timing views and no power model, so every timing figure that touches them, the
+power and the drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -35,27 +39,34 @@ every timing figure that touches them, the power and the drop are estimates.
 | Pivot loop | at most 13 cycles | 11 cycles | tests/unit/pivot |
 | Coverage | 90% lines and branches | 99.2% lines, 97.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
-| Size | about 50,000 cells | 68,563 synthesized, 79,907 in the final layout | sign-off size, views/ldl_vt_mix.rst |
+| Size | about 50,000 cells | 68,563 synthesized, 79,658 in the final layout | sign-off size, views/ldl_vt_mix.rst |
 | Outline | 223.830 x 140.400 um (31,426 um2) | 223.830 x 140.400 um | sign-off goals |
-| Setup, every mode and corner | slack >= 0 at 1,072 ps | +30.0 ps (func SS) | sign-off slack |
-| Hold, every mode and corner | slack >= 0, 5 ps for a top | +10.4 ps (FF, both modes) | sign-off slack |
+| Setup, every mode and corner | slack >= 0 at 1,072 ps | +44.8 ps (func SS) | sign-off slack |
+| Hold, every mode and corner | slack >= 0, 5 ps for a top | +9.8 ps (FF, both modes) | sign-off slack |
 | Slew, load, port skew | Liberty, 0.32 ns | no pin over a limit | sign-off electrical, clocks |
 | Static drop | 3% a rail | 2.87% on VDD, 1.56% on VSS | sign-off ir, runs/ir-1.rst |
 | Power at the workload | | 73.5 mW | sign-off power |
 | Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 2.8%, RVT 90.7% | views/ldl_vt_mix.rst |
 | Routing, DRC, LVS | clean | clean | sign-off routing, drc, lvs |
 | Equivalence | proved | proved; the 52 reciprocal points that the rtl check leaves on random cycles are proved by `make equiv-pivot` | sign-off equiv, rtl; runs/equiv-pivot.rst |
-| Liberty models | within a few ps of the block | within 1.1 ps from an ideal edge; one port 7.8 ps off when driven | runs/views-1.rst |
+| Port wires | no signal port over 5 fF | at most 4.90 fF (s_axis_tvalid), every other port under 1.1 fF | `make port-wires`, runs/eco-1.1.rst |
+| Liberty models | within 3 ps of the block | 28 ports within 2.44 ps driven by a BUFx2 and 0.17 ps from an ideal edge, at SS and FF | `make views-check`, runs/eco-1.1.rst |
+
+## Releases
+
+| Release | Commit | What it holds |
+|---|---|---|
+| 1.0 | d2f2990 | the layout closed in the frozen outline; SIGNOFF PASS, one own check missed (Liberty models on `s_axis_tvalid`) (runs/release-1.0.rst) |
+| 1.1 | this commit, release run to follow | 1.0 with the port ECO: a buffer at each far port's pin, 264 surplus hold buffers off port paths, no pin or abstract change (runs/eco-1.1.rst, runs/release-1.1.rst) |
 
 ## Status
 
-Release 1.0 is commit d2f2990. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit rebuilt the layout from synthesis, and the whole
-sign-off run ended in SIGNOFF PASS with the release bars. Of the project's own
-checks all passed but one, the comparison of the Liberty models with the
-block, which is listed in signoff/pending. Since a project script still
-misses, the design is not signed off in full, though the sign-off command
-passes it.
+Release 1.1 is prepared on this commit. The record run of commit 51c9713
+rebuilt the layout from synthesis, and the whole sign-off run ended in SIGNOFF
+PASS; every one of the project's own checks passed, and signoff/pending is
+empty. The release run with the release bars from a clean checkout follows,
+and runs/release-1.1.rst will hold it. Until it does, the block is signed off
+by the record run only.
 
 Closed: the specification, the model, the full RTL at LANES = 2 (frozen at
 39ddc42 and unchanged since), the bench with coverage and mutants, the
@@ -66,19 +77,24 @@ misses and the hold margin were closed by a second ECO round and hold repair
 before routing (runs/route-2.rst), the gate-level failure was the bench's
 (runs/gatesim-1.rst), and the reciprocal's registers that sign-off's rtl
 check leaves on random cycles are proved by `make equiv-pivot`
-(runs/equiv-pivot.rst). The hand-off views, the integration notes and the
-Vt-mix report are in. CI runs in about 12 minutes (runs/ci.rst).
+(runs/equiv-pivot.rst). The port ECO of release 1.1 puts each signal port's
+first or last cell at its pin, so the Liberty models agree with the block
+within 3 ps on every compared port (runs/eco-1.1.rst). The hand-off views, the
+integration notes and the Vt-mix report are in. CI runs in about 12 minutes
+(runs/ci.rst).
 
 Open:
-- The Liberty models read `s_axis_tvalid` 7.8 ps off the block's own timing
-  when it is driven by a BUFx2, against a 3 ps tolerance, because timing
-  repair removed that port's buffer (runs/views-1.rst). The top should keep
-  8 ps of margin on that input.
+- `s_axis_tvalid` carries 4.90 fF of port wire at sign-off's extraction,
+  0.10 fF under the 5 fF limit, and 5.62 fF at the flow's own extraction: its
+  pin stands beside u_stage1, so its wire must run 42 um down the macro's edge
+  before it can turn. Only a pin move frees it (runs/eco-1.1.rst).
 - The drop keeps only 0.13% of the 3% limit on VDD, at the dead end of the
   rails beside bank 3. M3 straps there cut the estimate by half but did not
   route (runs/ir-1.rst).
-- The cell count, 68,563 synthesized and 79,907 in the final layout, is well over the
-  planned 50,000 (doc/plan.rst, Lane count). The locked limit is 100,000.
+- The cell count, 68,563 synthesized and 79,658 in the final layout, is well
+  over the planned 50,000 (doc/plan.rst, Lane count). The locked limit is
+  100,000. Half of the 3,760 hold buffers sit on scan shift paths
+  (runs/eco-1.1.rst, Repair cells).
 - The SRAM macros have typical timing views and no power model, so the
   figures that rest on them are estimates.
 
@@ -106,9 +122,10 @@ was made.
 | `make bench` | the bench on the RTL under the sign-off command |
 | `make ci` | what CI runs (`bash .ci/run` calls it): the bench with coverage and mutants, the flow through the scan stitch, equivalence of that netlist with the RTL, the early sign-off run on the placed layout, the drop estimate once the clock tree stands, and the floorplan and Vt checks |
 | `make place` | synthesis through detailed placement |
-| `make final` | the whole flow to the final DEF and GDS, two ECO rounds included |
-| `make views` | the hand-off views of the final database; `make views-check` compares the Liberty models with the block |
-| `make picture`, `make pin-order`, `make vt-report` | the layout and congestion pictures, the pin order and the Vt-mix report of the final layout |
+| `make final` | the whole flow to the final DEF and GDS: two timing ECO rounds, the port ECO and a third round |
+| `make views` | the hand-off views of the final database; `make views-check` compares the Liberty models with the block, `make port-wires` judges every signal port's wire |
+| `make picture`, `make pin-order`, `make vt-report` | the layout and congestion pictures, the pin order and the Vt-mix report of the final layout (the congestion picture after `make congestion-compare`) |
+| `make congestion-compare`, `make repair-cells`, `make hold-without` | trial routes of the 1.0 and final layouts and the ECO's wire east of bank 3; the repair cells by kind and unit; hold into one endpoint with and without its hold buffers |
 | `make equiv-pivot` | proves the reciprocal's seed, error and correction registers in the final netlist cone by cone, in about 42 minutes; `make equiv-pivot-fault` does the same on a copy with one gate changed, which must fail |
 | `make signoff` | the whole flow to GDS, the views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the run |
 
