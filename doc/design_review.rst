@@ -320,3 +320,20 @@ These came from the sign-off runs of the routed layout, after the RTL freeze.
      - Release 1.1 draws them in its record run and shows by the final DEF's
        hash that the release run rebuilt the same layout.
      - runs/release-1.1.rst.
+   * - L14
+     - The views' notes of 1.0 counted 16 inputs over 10 fF of port wire,
+       eight scan_in pins among them, from an earlier layout; on 1.0 itself
+       8 ports carried over 10 fF and 12 over 5 fF, all inputs, and no
+       scan_in over 0.15 fF.
+     - low
+     - Every signal port's wire is now measured on the final layout by a
+       script among the own checks, and the notes give its figures.
+     - ``make port-wires`` (runs/eco-1.1.rst, Port wires of release 1.0).
+   * - L15
+     - Timing repair added 11,710 cells to 1.0 (15% of the layout), 9.6% of
+       them SLVT, with no breakdown of why.
+     - medium
+     - A report breaks them down by kind, hold path class and unit: half of
+       the hold buffers sit on scan shift paths, and setup rebuffering is the
+       largest kind (5,685). A report only; the cut is the next job.
+     - ``make repair-cells`` (runs/eco-1.1.rst, Repair cells).

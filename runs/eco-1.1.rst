@@ -83,6 +83,20 @@ ports at SS and eight at FF (``eco-a-1.0``). On ``eco-a`` all 28 compared
 ports agree within 2.44 ps at SS and FF, driven and from an ideal edge, and
 the planted 5 ps arc on ``s_axis_tvalid`` is caught (``eco-a-views``).
 
+Port wires of release 1.0
+-------------------------
+
+scripts/port_wires.py on the 1.0 final DEF with the 1.0 release run's SS
+extraction: 8 signal ports carried more than 10 fF, 12 more than 5 fF and 13
+more than 2 fF, all of them inputs: ``s_axis_tvalid`` and 12 ``desc_in_data``
+bits (the 13 of the table above but ``desc_in_data[146]``, plus
+``desc_in_data[234]`` at 4.90 fF). The eight ``scan_in`` ports carried 0.06
+to 0.15 fF, each with its port buffer at the pin. views/README.rst of 1.0
+counted 16 inputs over 10 fF, the eight ``scan_in`` pins among them; that
+count came from an earlier layout (commit cecbd6a) and was not measured
+again on 1.0. No measure here gives 186 ports over 5 fF; the total
+capacitance of a port's net, wire and pins, is at most 0.6 fF above its wire.
+
 What the stage does
 -------------------
 
