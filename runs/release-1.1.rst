@@ -91,4 +91,27 @@ again; it ran on the 1.0 netlists (runs/equiv-pivot.rst).
 Release run
 -----------
 
-Not yet run on this commit.
+Release 1.1 is commit 122ce65. ``make signoff SIGNOFF_FLAGS=--release`` ran
+in a fresh clone of that commit, with an empty build folder of its own, and
+took 58 min 11 s: synthesis, the flow to GDS with the three timing ECO rounds
+and the port ECO, the views, the whole sign-off run and the own checks::
+
+    figures: bench_lanes=2 bench_update_cycles=108 synth_cells=68563 die_area_um2=31426
+             core_area_um2=31426 cell_area_um2=11690 wire_length_um=8.3289e+05 power_mw=73.452
+             period_ns=1.072 setup_slack_ns=0.044816 hold_slack_ns=0.009809
+             timed_endpoints=76391 exceptions=5 excepted_endpoints=8 max_delays_ns=1.072
+             update_fma_cycles=216
+    SIGNOFF PASS ldl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+All ten own checks passed (``own: missed: none; not in signoff/pending:
+none``), with the figures of the record run: views 28 ports within 3 ps at SS
+and FF with the planted arc caught, port wires at most 4.90 fF with the
+planted 20 fF caught. The drop was 2.87% on VDD and 1.56% on VSS, and no pin
+was over a slew or load limit (worst slew 309 ps at SS on ``_10923_/A``).
+
+The final DEF's SHA-256 begins ``4955999972115129f4fa`` and the ``17_eco``
+DEF's ``9f17aee0c7864871``, as in the record run, so the release run rebuilt
+the layout from which the picture, the congestion map, the pin order and the
+Vt-mix report were drawn. After the run the clone showed no change in git, so
+the views that ``make views`` wrote equal the committed ones. Later commits
+change documents only.

@@ -39,3 +39,4 @@ eco-trial-f,00c1c84f4048,2,port ECO,,,,0,0,,,hold buffers judged on the fast cor
 eco-a,00c1c84f4048,2,final ECO,33.80,0.00,10.61,0,0,,,port ECO stage and a third ECO round on the 1.0 routed layout (commit 691706d); own extraction
 eco-a-signoff,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,,slack and electrical only on eco-a: 36 of 36 and 13 of 13
 record-1.1,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,79658,make signoff with --record on 51c9713: SIGNOFF PASS; own checks all pass
+release-1.1,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,79658,make signoff with --release from a clean checkout of 122ce65: SIGNOFF PASS; own checks all pass

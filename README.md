@@ -12,7 +12,7 @@ AXI4-Lite configuration on `clk_cfg` at half that rate.
 
 The picture is the final layout of release 1.1, drawn by scripts/picture.py
 from the final DEF (`make picture`) in the record run of commit 51c9713, whose
-final DEF the release run rebuilt byte-equal (runs/release-1.1.rst): standard
+final DEF the release run of 122ce65 rebuilt byte-equal (runs/release-1.1.rst): standard
 cells coloured by unit, the seven SRAM macros outlined and named, the 30 um
 descriptor band dotted and the pins outside the die. runs/ldl_congestion.png
 maps the congestion of a trial global route from scratch of the same layout
@@ -24,11 +24,10 @@ doc/integration.rst, and the review table is doc/design_review.rst.
 
 ## Targets and results
 
-The figures below come from the record run of release 1.1
-(runs/release-1.1.rst): `make signoff SIGNOFF_FLAGS=--record` on commit
-51c9713, which rebuilt the layout from synthesis, ran the whole sign-off and
-the project's own checks. The release run from a clean checkout follows this
-commit. The SRAM macros have typical
+The figures below come from the release run of release 1.1
+(runs/release-1.1.rst): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 122ce65, which rebuilt the layout from synthesis and ran
+the whole sign-off and the project's own checks. The SRAM macros have typical
 timing views and no power model, so every timing figure that touches them, the
 power and the drop are estimates.
 
@@ -57,16 +56,16 @@ power and the drop are estimates.
 | Release | Commit | What it holds |
 |---|---|---|
 | 1.0 | d2f2990 | the layout closed in the frozen outline; SIGNOFF PASS, one own check missed (Liberty models on `s_axis_tvalid`) (runs/release-1.0.rst) |
-| 1.1 | this commit, release run to follow | 1.0 with the port ECO: a buffer at each far port's pin, 264 surplus hold buffers off port paths, no pin or abstract change (runs/eco-1.1.rst, runs/release-1.1.rst) |
+| 1.1 | 122ce65 | 1.0 with the port ECO: a buffer at each far port's pin, 264 surplus hold buffers off port paths, no pin or abstract change (runs/eco-1.1.rst, runs/release-1.1.rst) |
 
 ## Status
 
-Release 1.1 is prepared on this commit. The record run of commit 51c9713
-rebuilt the layout from synthesis, and the whole sign-off run ended in SIGNOFF
-PASS; every one of the project's own checks passed, and signoff/pending is
-empty. The release run with the release bars from a clean checkout follows,
-and runs/release-1.1.rst will hold it. Until it does, the block is signed off
-by the record run only.
+Release 1.1 is commit 122ce65, and the block is signed off in full. `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt
+the layout from synthesis, the whole sign-off run ended in SIGNOFF PASS with
+the release bars, every one of the project's own checks passed, and
+signoff/pending is empty. Release 1.0 is commit d2f2990 and stays buildable
+from it.
 
 Closed: the specification, the model, the full RTL at LANES = 2 (frozen at
 39ddc42 and unchanged since), the bench with coverage and mutants, the
