@@ -7,10 +7,12 @@ stitched netlist with the RTL, the early sign-off run on the stitched DEF,
 the drop estimate once the clock tree stands and the Vt mix and floorplan
 checks, in that order, and stops at the first failure.
 
-It was last measured on commit d2f2990 (release 1.0), through ``bash
-.ci/run`` in a fresh clone with an empty build folder, an empty ``HOME`` and
-no other environment than ``PATH``. The whole run took 12 min 17 s and
-passed. The first run of that day stopped at the drop estimate, whose report
+It was last measured on commit 4561c21 (the record of release 1.1), through
+``bash .ci/run`` in a fresh clone with an empty build folder, an empty
+``HOME`` and no other environment than ``PATH``. The whole run took 15 min 3 s
+and passed, with the same results as the table below; the drop estimate read
+2.62% on VDD and 1.31% on VSS. On commit d2f2990 (release 1.0) the same run
+took 12 min 17 s and passed. The first run of that day stopped at the drop estimate, whose report
 folder a clean build did not yet have, and that was mended in the Makefile.
 
 The run's steps and results (the steps were not timed one by one):
