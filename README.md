@@ -79,7 +79,7 @@ check leaves on random cycles are proved by `make equiv-pivot`
 (runs/equiv-pivot.rst). The port ECO of release 1.1 puts each signal port's
 first or last cell at its pin, so the Liberty models agree with the block
 within 3 ps on every compared port (runs/eco-1.1.rst). The hand-off views, the
-integration notes and the Vt-mix report are in. CI runs in about 12 minutes
+integration notes and the Vt-mix report are in. CI runs in about 15 minutes
 (runs/ci.rst).
 
 Open:
