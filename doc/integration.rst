@@ -34,7 +34,7 @@ Release 1.1 is an ECO of release 1.0 (commit d2f2990) on its routed layout
   inputs in the Liberty models dropped accordingly.
 - The Liberty models and the hand-off constraints are rebuilt. The models now
   agree with the block's own timing within 2.44 ps with a BUFx2 driver and
-  0.17 ps from an ideal edge on 28 ports at SS and FF; in 1.0
+  1.02 ps from an ideal edge on 28 ports at SS and FF; in 1.0
   ``desc_in_data[235]`` read 9.0 ps off and ``s_axis_tvalid`` 7.8 ps. The
   8 ps margin that 1.0 asked for on ``s_axis_tvalid`` is no longer needed.
 - The clock arrivals that the constraints name moved by at most 0.2 ps; the

@@ -49,7 +49,7 @@ power and the drop are estimates.
 | Routing, DRC, LVS | clean | clean | sign-off routing, drc, lvs |
 | Equivalence | proved | proved; the 52 reciprocal points that the rtl check leaves on random cycles are proved by `make equiv-pivot` | sign-off equiv, rtl; runs/equiv-pivot.rst |
 | Port wires | no signal port over 5 fF | at most 4.90 fF (s_axis_tvalid), every other port under 1.1 fF | `make port-wires`, runs/eco-1.1.rst |
-| Liberty models | within 3 ps of the block | 28 ports within 2.44 ps driven by a BUFx2 and 0.17 ps from an ideal edge, at SS and FF | `make views-check`, runs/eco-1.1.rst |
+| Liberty models | within 3 ps of the block | 28 ports within 2.44 ps driven by a BUFx2 and 1.02 ps from an ideal edge, at SS and FF | `make views-check`, runs/eco-1.1.rst |
 
 ## Releases
 
