@@ -1,6 +1,6 @@
 # Hand-off views of the final layout
 
-.PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without
+.PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without scan-diagnosis power-breakdown
 
 # Name the build files by their full paths as prerequisites, which no rule makes, so that
 # these views follow a finished flow run but never start one. A missing file stops make.
@@ -71,6 +71,20 @@ $(FLOW_DIR)/congestion/released.congestion.rpt: $(call handoff_inputs,$(RELEASED
 repair-cells: $(call handoff_inputs,$(HANDOFF_DEF) $(SYNTH_DIR)/synth.v) scripts/repair_cells.py
 	python3 scripts/repair_cells.py --def $(HANDOFF_DEF) --synth $(SYNTH_DIR)/synth.v --report $(SYNTH_DIR)/repair_cells.txt
 
+# Power of the signed-off layout by class (clock tree, registers, logic, repair cells by kind,
+# macros), from the sign-off run's instance table and figures, after 1 mW planted on one instance
+# is seen to break the closing check. The inputs are no prerequisites, so that no rule of the
+# flow can start; the script stops on a missing one. Run it on another build by setting
+# SIGNOFF_OUT and SYNTH_DIR, or POWER_DEF, POWER_SYNTH and POWER_REPORT.
+POWER_DEF ?= $(SYNTH_DIR)/final.def
+POWER_SYNTH ?= $(SYNTH_DIR)/synth.v
+POWER_REPORT ?= $(SYNTH_DIR)/power_breakdown.rst
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --def $(POWER_DEF) --synth $(POWER_SYNTH)
+
+power-breakdown: scripts/power_breakdown.py scripts/repair_cells.py
+	$(POWER_BREAKDOWN) --plant
+	$(POWER_BREAKDOWN) --report $(POWER_REPORT)
+
 # Hold into one endpoint with and without given hold buffers, at the fast corner of each mode,
 # on the released layout before the port ECO
 HOLD_ENDPOINT = u_ingress.write_data[36]$$_DFFE_PP_/D
@@ -89,3 +103,19 @@ hold-without: $(call handoff_inputs,$(RELEASED_PLACEMENT).def) scripts/hold_with
 	    || { tail -5 $(FLOW_DIR)/hold/$$mode.log; exit 1; }; \
 	    grep -h "^hold_without:" $(FLOW_DIR)/hold/$$mode.log; \
 	done
+
+# Clock leaf, gate and skew of each pair of scan chain neighbours at FF in the shift mode, with
+# the hold slack of its shift path with and without its hold buffers, in one session
+SCAN_DB ?= $(FINAL)
+SCAN_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+SCAN_DIR = build/scan-diagnosis
+
+scan-diagnosis: private THREADS = 4
+scan-diagnosis: $(call handoff_inputs,$(SCAN_DB).odb $(SCAN_SPEF)) scripts/scan_diagnosis.tcl \
+        constraints/ldl_shift.sdc flow/open.tcl flow/settings.tcl
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/summary.txt $(SCAN_DIR)/pairs.tsv $(SCAN_DIR)/leaves.tsv
+	@set -o pipefail; STAGE_IN=$(SCAN_DB).odb STAGE_OUT=$(SCAN_DIR) SCAN_SPEF=$(SCAN_SPEF) \
+	    $(PLACE_ROUTE) scripts/scan_diagnosis.tcl 2>&1 | tee $(SCAN_DIR)/scan_diagnosis.log \
+	    | grep -E "^(scan diagnosis:|Error|\[ERROR)"
+	@cat $(SCAN_DIR)/summary.txt

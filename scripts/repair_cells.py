@@ -115,6 +115,117 @@ def kind_of(name, master=""):
     return None
 
 
+def classify(synth, cells, nets):
+    """Classify the cells of the final DEF against the synthesized netlist.
+
+    Returns a dict with kind (added cell: its kind, "other" if none is known), hold (hold buffer:
+    its path class), and the counts that the report prints: added, by_unit, hold_class,
+    hold_unit, unknown, resized, swapped, missing.
+    """
+    # Pins of each cell: output net and input nets, from the DEF nets
+    drives = defaultdict(list)
+    driven_by = {}
+    loads = defaultdict(list)
+    outputs = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                continue
+            if pin in outputs:
+                drives[inst].append(net)
+                driven_by[net] = inst
+            else:
+                loads[net].append((inst, pin))
+    port_nets = {net for net, pins in nets.items() if any(inst == "PIN" for inst, _ in pins)}
+
+    def is_buffer(inst):
+        return inst in cells and re.match(r"^(BUF|HB)", cells[inst]) is not None
+
+    def first_load(inst, depth=0):
+        for net in drives.get(inst, []):
+            if net in port_nets and not loads[net]:
+                return "PORT", "PORT"
+            for load, pin in loads[net]:
+                if is_buffer(load) and depth < 20 and kind_of(load):
+                    found = first_load(load, depth + 1)
+                    if found:
+                        return found
+                return load, pin
+            if net in port_nets:
+                return "PORT", "PORT"
+        return None
+
+    # Input net of each cell, for tracing back
+    input_net = {}
+    for net, pins in loads.items():
+        for inst, pin in pins:
+            input_net.setdefault(inst, net)
+
+    def traces_to_port(inst, depth=0):
+        net = input_net.get(inst)
+        if net is None:
+            return False
+        if net in port_nets and net not in driven_by:
+            return True
+        driver = driven_by.get(net)
+        if driver and is_buffer(driver) and kind_of(driver) and depth < 20:
+            return traces_to_port(driver, depth + 1)
+        return False
+
+    kinds = {}
+    holds = {}
+    added = Counter()
+    by_unit = defaultdict(Counter)
+    hold_class = Counter()
+    hold_unit = defaultdict(Counter)
+    unknown = []
+    for inst, master in cells.items():
+        if inst in synth or LEFT_OUT.match(inst) or SKIP_MASTERS.match(master):
+            continue
+        if master.startswith(MACROS):
+            continue
+        kind = kind_of(inst, master)
+        if kind is None:
+            unknown.append(f"{inst} ({master})")
+            kind = "other"
+        kinds[inst] = kind
+        added[kind] += 1
+        if kind == "hold buffer":
+            found = first_load(inst)
+            if found is None:
+                cls, unit = "functional", "top"
+            else:
+                load, pin = found
+                if load == "PORT":
+                    cls, unit = "port", "top"
+                elif cells.get(load, "").startswith(MACROS):
+                    cls, unit = "SRAM input", load.split(".")[0]
+                elif pin in ("SI", "SE"):
+                    cls, unit = "scan shift", load.split(".")[0] if "." in load else "top"
+                else:
+                    cls = "port" if traces_to_port(inst) else "functional"
+                    unit = load.split(".")[0] if "." in load else "top"
+            holds[inst] = cls
+            hold_class[cls] += 1
+            hold_unit[unit][cls] += 1
+        else:
+            found = first_load(inst)
+            load = found[0] if found else inst
+            by_unit[load.split(".")[0] if "." in load else "top"][kind] += 1
+    resized = Counter()
+    swapped = 0
+    for inst, master in synth.items():
+        if inst in cells and cells[inst] != master:
+            if master.startswith("DFFHQN") and cells[inst].startswith("SDFH"):
+                swapped += 1
+                if master[len("DFFHQN"):] == cells[inst][len("SDFH"):]:
+                    continue
+            resized[inst.split(".")[0] if "." in inst else "top"] += 1
+    missing = sum(1 for inst in synth if inst not in cells)
+    return {"kind": kinds, "hold": holds, "added": added, "by_unit": by_unit, "hold_class": hold_class,
+            "hold_unit": hold_unit, "unknown": unknown, "resized": resized, "swapped": swapped, "missing": missing}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="layout", required=True)
@@ -125,102 +236,9 @@ def main():
     try:
         synth = read_synth(args.synth)
         cells, nets = read_def(args.layout)
-        # Pins of each cell: output net and input nets, from the DEF nets
-        drives = defaultdict(list)
-        driven_by = {}
-        loads = defaultdict(list)
-        outputs = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
-        for net, pins in nets.items():
-            for inst, pin in pins:
-                if inst == "PIN":
-                    continue
-                if pin in outputs:
-                    drives[inst].append(net)
-                    driven_by[net] = inst
-                else:
-                    loads[net].append((inst, pin))
-        port_nets = {net for net, pins in nets.items() if any(inst == "PIN" for inst, _ in pins)}
-
-        def is_buffer(inst):
-            return inst in cells and re.match(r"^(BUF|HB)", cells[inst]) is not None
-
-        def first_load(inst, depth=0):
-            for net in drives.get(inst, []):
-                if net in port_nets and not loads[net]:
-                    return "PORT", "PORT"
-                for load, pin in loads[net]:
-                    if is_buffer(load) and depth < 20 and kind_of(load):
-                        found = first_load(load, depth + 1)
-                        if found:
-                            return found
-                    return load, pin
-                if net in port_nets:
-                    return "PORT", "PORT"
-            return None
-
-        # Input net of each cell, for tracing back
-        input_net = {}
-        for net, pins in loads.items():
-            for inst, pin in pins:
-                input_net.setdefault(inst, net)
-
-        def traces_to_port(inst, depth=0):
-            net = input_net.get(inst)
-            if net is None:
-                return False
-            if net in port_nets and net not in driven_by:
-                return True
-            driver = driven_by.get(net)
-            if driver and is_buffer(driver) and kind_of(driver) and depth < 20:
-                return traces_to_port(driver, depth + 1)
-            return False
-
-        added = Counter()
-        by_unit = defaultdict(Counter)
-        hold_class = Counter()
-        hold_unit = defaultdict(Counter)
-        unknown = []
-        for inst, master in cells.items():
-            if inst in synth or LEFT_OUT.match(inst) or SKIP_MASTERS.match(master):
-                continue
-            if master.startswith(MACROS):
-                continue
-            kind = kind_of(inst, master)
-            if kind is None:
-                unknown.append(f"{inst} ({master})")
-                kind = "other"
-            added[kind] += 1
-            if kind == "hold buffer":
-                found = first_load(inst)
-                if found is None:
-                    cls, unit = "functional", "top"
-                else:
-                    load, pin = found
-                    if load == "PORT":
-                        cls, unit = "port", "top"
-                    elif cells.get(load, "").startswith(MACROS):
-                        cls, unit = "SRAM input", load.split(".")[0]
-                    elif pin in ("SI", "SE"):
-                        cls, unit = "scan shift", load.split(".")[0] if "." in load else "top"
-                    else:
-                        cls = "port" if traces_to_port(inst) else "functional"
-                        unit = load.split(".")[0] if "." in load else "top"
-                hold_class[cls] += 1
-                hold_unit[unit][cls] += 1
-            else:
-                found = first_load(inst)
-                load = found[0] if found else inst
-                by_unit[load.split(".")[0] if "." in load else "top"][kind] += 1
-        resized = Counter()
-        swapped = 0
-        for inst, master in synth.items():
-            if inst in cells and cells[inst] != master:
-                if master.startswith("DFFHQN") and cells[inst].startswith("SDFH"):
-                    swapped += 1
-                    if master[len("DFFHQN"):] == cells[inst][len("SDFH"):]:
-                        continue
-                resized[inst.split(".")[0] if "." in inst else "top"] += 1
-        missing = sum(1 for inst in synth if inst not in cells)
+        found = classify(synth, cells, nets)
+        added, by_unit, hold_class, hold_unit = found["added"], found["by_unit"], found["hold_class"], found["hold_unit"]
+        unknown, resized, swapped, missing = found["unknown"], found["resized"], found["swapped"], found["missing"]
     except (OSError, RuntimeError, ValueError) as error:
         print(f"repair_cells: FAIL, cannot read: {error}")
         return 1
