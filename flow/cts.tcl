@@ -160,23 +160,63 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and load, setup at the slow corner and hold at the fast one
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Move the clock buffers off the rails' dead ends
+# The rails end at each macro's side edges, where they are fed from one side only, by the
+# nearest M5 strap of each net. A clock buffer there draws two to three times the mean current
+# and set the worst drop of the grid, so each one between a macro's edge and the farther of the
+# two nearest straps goes just past that strap, and detailed placement then finds it a site.
+set straps {}
+foreach net_name {VDD VSS} {
+    set xs {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5" || [$shape getDY] < [$shape getDX]} continue
+            lappend xs [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+    }
+    dict set straps $net_name [lsort -integer -unique $xs]
+}
+set zones {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [$box xMin]
+    set east [$box xMax]
+    set west_end $west
+    set east_end $east
+    foreach net_name {VDD VSS} {
+        set below {}
+        set above {}
+        foreach x [dict get $straps $net_name] {
+            if {$x < $west} { lappend below $x }
+            if {$x > $east} { lappend above $x }
+        }
+        if {[llength $below] > 0} { set west_end [expr {min($west_end, [lindex $below end])}] }
+        if {[llength $above] > 0} { set east_end [expr {max($east_end, [lindex $above 0])}] }
+    }
+    lappend zones [list $west_end $west [$box yMin] [$box yMax] -1] [list $east $east_end [$box yMin] [$box yMax] 1]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clkload|cfg_balance|sram_clock|delaybuf)|_clock_buffer$} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    foreach zone $zones {
+        lassign $zone low high bottom top side
+        if {$x + $width <= $low || $x >= $high || $y < $bottom || $y >= $top} continue
+        set x [expr {$side < 0 ? $low - $width - $site_width * $dbu : $high + $site_width * $dbu}]
+        $inst setLocation [expr {round($x)}] $y
+        incr moved
+        break
+    }
+}
+puts "cts: $moved clock buffers moved off the rails' dead ends beside the macros"
+
+# Place the new clock buffers
+# Repair waits for the next stage, which first orders the scan chains on this tree.
 detailed_placement
 require_legal_placement
 require_supplies $block
-
-# Report the result
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $stage_out.setup.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $stage_out.hold.rpt
 
 write_db $stage_out.odb
 write_def $stage_out.def

@@ -92,13 +92,11 @@ if {$rerouted} {
     set eco_limit_margin 15
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
     # Setup and hold are repaired after the clock buffers change size, since the new sizes move
-    # the clock arrivals. Each repair leaves a path that already meets its margin alone.
-    # The hold repair also pads endpoints that meet the margin narrowly. The rounds named in
-    # eco_pad_hold_stages keep that; a later round repairs hold only where it misses, so that
-    # it does not put back the hold buffers that the port stage took off where hold holds.
+    # the clock arrivals. Each repair leaves a path that already meets its margin alone, so that
+    # no hold buffer goes in where the extracted wires hold without it.
     repair_timing -setup -setup_margin $setup_margin
-    if {[file tail $stage_out] in $eco_pad_hold_stages || [sta::worst_slack -min] < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     }
     set locked {}
     dict for {name master} $before {

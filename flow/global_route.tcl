@@ -17,7 +17,7 @@ report_worst_slack -min
 # Repair on the routes, and route the changes again
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_out.congestion.rpt

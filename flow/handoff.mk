@@ -8,7 +8,7 @@ HANDOFF_RUN = $(shell git rev-parse --short HEAD)
 HANDOFF_DEF = $(SYNTH_DIR)/final.def
 HANDOFF_ROUTE = $(FLOW_DIR)/congestion/final
 # The placement of the release before the port ECO, whose trial route the final one is compared to
-RELEASED_PLACEMENT = $(FLOW_DIR)/17_eco
+RELEASED_PLACEMENT = $(FLOW_DIR)/18_eco
 # East of bank 3, where the release's route was most congested, in um
 CONGESTION_BOX = 160 40 223.83 140.4
 handoff_inputs = $(abspath $(1))

@@ -306,7 +306,7 @@ puts "ports: $kept hold buffers kept for the slow corner's hold"
 puts "ports: [llength $port_hold_removed] hold buffers removed from port paths"
 set hold [sta::worst_slack -min]
 puts [format "ports: worst hold slack %.1f ps after the removal" $hold]
-if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
+if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only }
 
 
 # Place the new cells, moving only them and the neighbours that must give way

@@ -80,8 +80,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 80
 set clock_max_slew 50
-set clock_cluster_size 20
-set clock_cluster_diameter 30
+set clock_cluster_size 30
+set clock_cluster_diameter 40
 set sram_clock_lead 30
 set sram_lead_tolerance 8
 set sram_tap_reserve 15
@@ -91,8 +91,11 @@ set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_step 15
 
 # Repair
+# Before routing, hold is repaired only where it misses on the estimated wires. The clock gap
+# between leaves and the estimate's pessimism made a margin there a surplus of buffers, so the
+# margin is held on the extracted wires of the ECO rounds.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 0
 
 # Routing
 set route_adjustment 0.25
@@ -110,9 +113,27 @@ set eco_surplus_rounds 60
 # Sign-off read setup 7 ps better than the ECO's own extraction, so paths within this guard of
 # the margin also lose surplus hold buffers.
 set eco_setup_guard 10
-# ECO rounds whose hold repair also pads endpoints that meet the margin narrowly (the release's
-# two rounds); later rounds repair hold only where it misses.
-set eco_pad_hold_stages {16_eco 17_eco}
+
+# Recovery
+# On the extracted design, hold buffers come off where each corner keeps its margin and the guard
+# (ps), and spare setup slack goes to smaller and slower cells down to the setup margin (ps), kept
+# for later work, plus the ECO's guard.
+set recover_hold_guard 3.0
+set recover_setup_margin 20
+# Room (ps) over the margin for a setup buffer's removal, or a step in size or in threshold
+# voltage, which slows a cell by about a third. A cell whose edge is slower than the slew (ps)
+# keeps its size, and a driver left with an edge over the limit (ps) gets its buffers back. Each round gives
+# back the cells on the worst paths under the margin.
+set recover_buffer_room 20
+set recover_slew_limit 150
+set recover_size_room 25
+set recover_vt_room 40
+set recover_slew 60
+# Size steps are left off: on top of the threshold steps they saved 0.03 mW at the workload and
+# took the ECO route 11 minutes and 35 violations at bank 3's foot to close.
+set recover_resize 0
+set recover_rounds 20
+set recover_paths 2000
 
 # Port ECO
 # Each signal port's first cell (an input) or last driver (an output) stands at its pin, so that a
@@ -136,6 +157,11 @@ set port_hold_guard 3.0
 set scan_chains 8
 set cfg_chain 7
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Once the tree stands, each chain runs from late to early clock leaves. A hop to a leaf whose
+# clock comes later than the allowance (ps) needs hold buffers; the weight (um per ps) prices a
+# fall in arrival against distance when the next leaf is chosen.
+set scan_skew_allowance 5
+set scan_arrival_weight 1.0
 
 # Trial settings, for runs outside the make flow
 if {[info exists ::env(TRIAL_SETTINGS)]} {
