@@ -118,6 +118,19 @@ dict for {leaf flops} $leaves {
     dict set leaf_data $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $arrival]
 }
 
+# Find each clock's mean arrival over its scan flops
+set mean_arrival {}
+foreach clock {clk_core clk_cfg} {
+    set sum 0.0
+    set count 0
+    dict for {leaf flops} $leaves {
+        if {[dict get $leaf_clock $leaf] ne $clock} continue
+        set sum [expr {$sum + [lindex [dict get $leaf_data $leaf] 2] * [llength $flops]}]
+        incr count [llength $flops]
+    }
+    dict set mean_arrival $clock [expr {$sum / $count}]
+}
+
 # Share the leaves among the chains of each clock in bands from west to east
 # Each chain gets an equal count of flops, and the leaf at a band's edge is split between two
 # chains.
@@ -221,6 +234,21 @@ dict for {chain groups} $members {
             lappend order $last
         }
     }
+
+    # Put a flop of a leaf near the mean arrival at each end
+    # The first and the last flop of a chain are port registers, which sign-off holds within 5% of
+    # the period of the clock's mean arrival, so they come from the leaves nearest it. The two
+    # hops that this makes are left to hold repair.
+    set clock [dict get $leaf_clock [lindex $path 0 0]]
+    set nearest {}
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        set gap [expr {abs([lindex [dict get $leaf_data $leaf] 2] - [dict get $mean_arrival $clock])}]
+        lappend nearest [list $gap $inst]
+    }
+    lassign [lmap item [lrange [lsort -real -index 0 $nearest] 0 1] { lindex $item 1 }] head tail
+    set order [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $head] $tail]
+    set order [list $head {*}$order $tail]
     dict set orders $chain $order
     puts "scan order: chain $chain, [llength $order] flops on [llength $path] leaves"
 }

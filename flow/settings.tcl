@@ -106,6 +106,9 @@ set route_continuations 3
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set eco_hold_margin 7
+# Clock pin slew (ps) at the slow corner over which a leaf driver gets the next size, under
+# sign-off's 60 ps at the typical corner
+set eco_clock_pin_slew 55
 # A hold buffer is taken off a path that misses setup only if the hold slack behind it exceeds
 # the margin by more than a buffer's delay at the fast corner.
 set eco_hold_buffer_delay 16

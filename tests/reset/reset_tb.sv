@@ -126,8 +126,10 @@ module reset_tb;
   end
 
   // Take the first egress beat after the core reset
+  // The synchronizer's output asserts at the edge that ends cycle SYNC_STAGES, so a beat taken at
+  // that edge was offered before the logic was in reset, and the first beat to check is the next.
   always @(posedge clk_core) begin
-    if (core_since >= SYNC_STAGES && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && !beat_seen) begin
+    if (core_since > SYNC_STAGES && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && !beat_seen) begin
       beat_seen = 1'b1;
       if ({m_axis_tlast, m_axis_tdata} !== RESET_STATUS)
         fail($sformatf("first egress beat %b %h, expected the reset status %h", m_axis_tlast, m_axis_tdata, RESET_STATUS[63:0]));
