@@ -39,11 +39,11 @@ set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_index_unit.key_k[10][2]$_DFFE_PP_/CLK (clk_core), u_csr.w_data[3]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_bank_if.xs[0][8][23]$_DFFE_PP_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
+# SS: u_bank_if.colbuf[1][158]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[11]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_bank_if.ucol[1][36]$_DFFE_PP_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 351.0 early 302.8} clk_cfg {late 379.4 early 333.7}}
-    FF {clk_core {late 196.6 early 170.6} clk_cfg {late 206.3 early 182.5}}
+    SS {clk_core {late 333.9 early 287.2} clk_cfg {late 374.6 early 330.5}}
+    FF {clk_core {late 190.3 early 164.3} clk_cfg {late 202.2 early 178.9}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
