@@ -19,9 +19,7 @@ puts [format "eco: worst setup slack %.1f ps, hold %.1f ps, %d pins over a slew 
 
 # Find the clock buffers that drive too slow an edge into their registers
 # Sign-off holds register clock pins to a tighter slew at the typical corner than Liberty does,
-# and the tree builder eased its aim where rows were full. Sign-off extracts the same wires for
-# every corner, so a leaf's edge at the typical corner is nearly its edge at the slow one, and the
-# limit here, at the slow corner, stays under sign-off's.
+# and the tree builder eased its aim where rows were full.
 set clock_pin_slew $eco_clock_pin_slew
 set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set_max_transition $clock_pin_slew -clock_path [all_clocks]

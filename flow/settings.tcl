@@ -80,8 +80,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 80
 set clock_max_slew 50
-set clock_cluster_size 30
-set clock_cluster_diameter 40
+set clock_cluster_size 20
+set clock_cluster_diameter 30
 set sram_clock_lead 30
 set sram_lead_tolerance 8
 set sram_tap_reserve 15
@@ -106,9 +106,10 @@ set route_continuations 3
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set eco_hold_margin 7
-# Clock pin slew (ps) at the slow corner over which a leaf driver gets the next size, under
-# sign-off's 60 ps at the typical corner
-set eco_clock_pin_slew 55
+# Clock pin slew (ps) at the slow corner, on the flow's extraction, over which a leaf driver gets
+# the next size. Sign-off's extraction reads leaf edges slower: with leaves of 20 sinks, 70 ps here
+# left 54 ps at TT against its 60 ps, and leaves of 30 sinks broke it even with 55 ps here.
+set eco_clock_pin_slew 70
 # A hold buffer is taken off a path that misses setup only if the hold slack behind it exceeds
 # the margin by more than a buffer's delay at the fast corner.
 set eco_hold_buffer_delay 16

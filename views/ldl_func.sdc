@@ -42,11 +42,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_bank_if.colbuf[1][158]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[11]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_bank_if.ucol[1][36]$_DFFE_PP_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
+# SS: u_pivot.reciprocals[3][8]$_DFFE_PP_/CLK (clk_core), u_csr.abort_pulse$_DFF_P_/CLK (clk_cfg)
+# FF: u_bank_if.zs[0][8][5]$_DFFE_PP_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 333.9 early 287.2} clk_cfg {late 374.6 early 330.5}}
-    FF {clk_core {late 190.3 early 164.3} clk_cfg {late 202.2 early 178.9}}
+    SS {clk_core {late 358.7 early 310.6} clk_cfg {late 377.9 early 332.4}}
+    FF {clk_core {late 202.6 early 175.7} clk_cfg {late 205.3 early 181.6}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
