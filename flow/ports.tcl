@@ -131,6 +131,14 @@ foreach bterm $far_ports {
     set inst [$block findInst [get_full_name $inst]]
     lappend port_buffers $inst
     lappend rerouted_nets [$net getName]
+
+    # Let a buffer in the lane strip join its group
+    # The strip is closed to cells outside the group, so detailed placement would push a buffer at
+    # a south pin out of it, 58 um from its pin for scan_in[0].
+    set strip_box [lindex [[$block findRegion lane_strip] getBoundaries] 0]
+    if {$x >= [$strip_box xMin] && $x < [$strip_box xMax] && $y >= [$strip_box yMin] && $y < [$strip_box yMax]} {
+        [$block findGroup lane_strip] addInst $inst
+    }
     foreach size $port_buffer_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
         set slew [get_property [get_pins [$inst getName]/Y] slew_max]

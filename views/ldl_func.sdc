@@ -42,11 +42,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_pivot.reciprocals[3][8]$_DFFE_PP_/CLK (clk_core), u_csr.abort_pulse$_DFF_P_/CLK (clk_cfg)
-# FF: u_bank_if.zs[0][8][5]$_DFFE_PP_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
+# SS: u_pivot.values[8][26]$_DFFE_PP_/CLK (clk_core), u_csr.abort_pulse$_DFF_P_/CLK (clk_cfg)
+# FF: u_pivot.u_recip.rounded_4[18]$_DFF_P_/CLK (clk_core), u_cfg_reset_sync.stage1$_DFF_P_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 358.7 early 310.6} clk_cfg {late 377.9 early 332.4}}
-    FF {clk_core {late 202.6 early 175.7} clk_cfg {late 205.3 early 181.6}}
+    SS {clk_core {late 360.0 early 309.1} clk_cfg {late 377.9 early 332.3}}
+    FF {clk_core {late 203.3 early 175.0} clk_cfg {late 205.3 early 181.6}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
