@@ -337,3 +337,79 @@ These came from the sign-off runs of the routed layout, after the RTL freeze.
        the hold buffers sit on scan shift paths, and setup rebuffering is the
        largest kind (5,685). A report only; the cut is the next job.
      - ``make repair-cells`` (runs/eco-1.1.rst, Repair cells).
+   * - L16
+     - The scan chains were stitched after the first placement, by place and
+       clock port only. 2,011 hold buffers sat on shift paths: every one
+       between two clock leaves, where the clock gap was 6.4 ps at the median
+       under one gate and 18.2 ps across gates. Neighbours on one leaf kept
+       at least 18.0 ps without buffers.
+     - medium
+     - The new stage 13_scan_order stitches the chains again on the built
+       tree, from late to early leaves and then by place, with balanced
+       lengths and a flop of a leaf near the mean arrival at each end. Hold
+       buffers, not lock-up latches, cover the few hops to a later leaf.
+     - ``make scan-diagnosis`` on 1.1; scan_shift own check and sign-off's
+       shift mode (runs/recovery-1.2.rst).
+   * - L17
+     - The clock tree and global route stages repaired hold with a 10 ps
+       margin on estimated wires; at sign-off 880 of 1,116 buffered scan
+       pairs met hold without their buffers.
+     - medium
+     - Hold is repaired before routing only where it misses, and to the 7 ps
+       margin only on extracted wires. The recovery stage takes off every
+       hold buffer whose path keeps the margin at each corner without it.
+     - ``make repair-cells`` on 1.1 and 1.2 (runs/recovery-1.2.rst).
+   * - L18
+     - The worst drop (2.87% on VDD) sat at the dead end of the rails beside
+       bank 3's west edge, fed by one M5 strap, with a clock leaf buffer on
+       it.
+     - medium
+     - The clock tree stage moves each clock buffer between a macro's side
+       edge and the farther of the two nearest straps past that strap.
+     - ``make ir-cts`` (2.92% to 1.43%) and sign-off ir
+       (runs/recovery-1.2.rst).
+   * - L19
+     - The router's power recovery changed no cell of this design, and the
+       layout's repairs had made 8,163 synthesized cells larger or faster.
+     - low
+     - The recovery stage takes setup buffers off and cells to a higher
+       threshold voltage where the extracted slack keeps 30 ps, each taken
+       back on a path under it.
+     - ``20_recover`` log; Vt-mix own check (runs/recovery-1.2.rst).
+   * - L20
+     - Leaves of 30 sinks left 30 register clock pins over sign-off's 60 ps
+       at TT, because sign-off's extraction reads leaf edges slower than the
+       flow's, and the chains' first flops on the latest leaf broke port
+       skew.
+     - medium
+     - Leaves are back at 20 sinks, and the chain ends come from leaves near
+       the mean arrival.
+     - Sign-off clocks in record-1.2a and check-1.2b, then in the release
+       run (runs/recovery-1.2.rst).
+   * - L21
+     - The reset simulation took a beat offered at the edge where the core
+       reset synchronizer asserts, before the logic is in reset, as the first
+       beat after the reset, and failed on one random start of the 1.2
+       netlist whose shifted state had an egress beat in flight.
+     - low
+     - The test checks the first beat after that edge. The case is kept as
+       the random start with seed 1.
+     - reset_netlist own check (runs/recovery-1.2.rst).
+   * - L22
+     - The port stage put ``scan_in[0]``'s new buffer at its south pin, inside
+       the lane strip, and legalization pushed it 58 um north, leaving 9.2 fF
+       of port wire.
+     - medium
+     - A port buffer placed in the strip joins the strip's group, and stands
+       0.9 um from its pin with 0.15 fF.
+     - ``make port-wires`` among the own checks (runs/recovery-1.2.rst).
+   * - L23
+     - Hold at FF read +3.3 ps at sign-off on the layout of 43cb8cb, on the
+       descriptor pipe's path from the registers behind one clock gate to
+       those behind the other, which the flow's extraction read at its 7 ps
+       margin.
+     - low
+     - None beyond the rebuilt layout, which reads +5.2 ps on the same pair
+       of gates; the integration notes ask the top to time those paths flat.
+       A wider ECO margin on paths between the two gates would give more.
+     - Sign-off slack, hold/func/FF (runs/recovery-1.2.rst).

@@ -15,8 +15,32 @@ What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
 Unless a figure names another run, it was measured on the layout of release
-1.1 (runs/release-1.1.rst). Measure again on the layout that you receive if it
+1.2 (runs/release-1.2.rst). Measure again on the layout that you receive if it
 comes from another commit (see Clocks).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 rebuilds the layout of release 1.1 (commit 122ce65) from placement
+on, with the same RTL, synthesis, outline and pins (runs/recovery-1.2.rst).
+For your top:
+
+- No pin moved or changed layer or size, and views/ldl.lef is byte-equal to
+  1.1's. views/ldl_pins.rst differs only in the commit that it names.
+- The scan chains are stitched again once the clock tree stands, by clock leaf
+  from late to early arrival and then by place, with the same lengths and
+  inversions as before (see Scan). Take the order from the netlist.
+- The clock trees are built again. Their insertion delays moved by up to
+  10.4 ps in sign-off's mean arrival (``clk_core`` at SS, now later) (see Clocks), and the hand-off constraints carry the new
+  arrivals.
+- The Liberty models and the hand-off constraints are rebuilt from the new
+  layout, and agree with the block's own timing within 2.23 ps with a BUFx2 driver and 0.98 ps from an ideal edge on the
+  28 compared ports.
+- The static drop is 1.99% on VDD and 1.50% on VSS, against 2.87% and 1.56% in 1.1.
+  Clock buffers no longer stand at the dead ends of the rails beside the
+  macros.
+- Setup at sign-off is +36.9 ps (1.1: +44.8 ps) and hold +5.2 ps at FF in both
+  modes (1.1: +9.8 ps).
 
 Changes in release 1.1
 ----------------------
@@ -131,36 +155,35 @@ ahead of the registers, to give their read paths time and to spare hold
 buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
 delay of ``clk_core`` by buffers at its root.
 
-The table gives the insertion delays from the port on the release 1.1 layout,
+The table gives the insertion delays from the port on the release 1.2 layout,
 with the last ECO stage's extracted parasitics and the functional
 constraints. Minimum, mean and maximum come from the project's clock tree
 report and are late arrivals with the 5% late derate. The last column is
 sign-off's mean arrival, taken midway between early and late over the
-registers by the sign-off command's own procedure, on the release 1.0 layout
-and parasitics and not measured again on 1.1, whose other columns moved by at
-most 0.1 ps. The port budgets count from that figure.
+registers by the sign-off command's own procedure, in the release run of 1.2.
+The port budgets count from that figure.
 
 ========  ======  ================  ========  =========  ========  ==============
 Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
                                                                    (ps)
 ========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  349.6     416.4      486.5     387.8
-clk_core  FF      14,712 (7 SRAMs)  179.6     219.9      276.9     205.2
-clk_cfg   SS      122               429.6     432.3      438.4     406.6
-clk_cfg   FF      122               222.2     225.0      230.7     211.7
+clk_core  SS      14,712 (7 SRAMs)  347.5     425.5      497.4     398.2
+clk_core  FF      14,712 (7 SRAMs)  176.1     225.9      285.1     212.6
+clk_cfg   SS      122               427.2     429.6      436.3     404.9
+clk_cfg   FF      122               220.4     223.1      228.6     210.9
 ========  ======  ================  ========  =========  ========  ==============
 
 The earliest ``clk_core`` sinks are the SRAMs, which are clocked ahead of the
-registers' mean by 46 to 67 ps at SS and by 31 to 40 ps at FF. Once routed,
-``clk_cfg`` reaches its registers later than ``clk_core`` does, by 16.0 ps at
-SS and 5.2 ps at FF in the report's means.
+registers' mean by 48 to 78 ps at SS and by 19 to 50 ps at FF. Once routed,
+``clk_cfg`` reaches its registers 4.1 ps later than ``clk_core`` at SS and
+2.8 ps earlier at FF in the report's means.
 
 Balance your tree so that the registers that exchange data with the block are
 clocked at the sign-off mean of their own clock, at SS and at FF. To measure
 the insertion delays again on another layout, run the report once a corner::
 
     CLOCK_CORNER=SS CLOCK_SDC=constraints/ldl_func.sdc CLOCK_DEF=build/ldl/final.def \
-        CLOCK_SPEF=build/flow/19_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
+        CLOCK_SPEF=build/flow/21_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
         openroad -no_init -exit scripts/clock_tree_report.tcl
 
 The block was closed with the clock uncertainties below in both modes, with
@@ -270,7 +293,10 @@ least that strongly and load no output with more.
 Scan
 ----
 
-Eight scan chains of SDFH flops are stitched by location after placement.
+Eight scan chains of SDFH flops are stitched after placement and stitched
+again once the clock tree stands: each runs through its clock leaves from the
+latest to the earliest, and within a leaf from flop to nearest flop, with a
+flop of a leaf near the mean arrival at each end.
 Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the ``clk_cfg`` flops,
 and chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The four reset
 synchronizer flops stay out of the chains, and the SRAM wrappers hold the
@@ -284,7 +310,7 @@ as sign-off does when it times the functional mode.
 
 The chains run through the flops' inverted outputs, so a chain inverts when
 an odd number of inversions lies between its ends. On the layout of commit
-cecbd6a the chains were:
+8180657 the chains were:
 
 =====  ========  =====  =========
 Chain  Clock     Flops  Inverting
@@ -306,9 +332,9 @@ complement) through all eight at once at the shift period and compares each
 bit at ``scan_out`` one chain length later, allowing for the chain's
 inversion. It runs without cell delays, so it checks the chains' order and
 connections, and the shift mode's constraints check their timing at sign-off.
-On the netlist of the layout of commit cecbd6a all eight chains passed with
-none of their 64 bits wrong, and the own checks of the 1.0 and 1.1 runs
-passed it on their final netlists.
+On the netlist of the layout of commit 8180657 all eight chains
+passed with none of their 64 bits wrong, and the own checks of the 1.0, 1.1
+and 1.2 runs passed it on their final netlists.
 
 Power
 -----
@@ -330,53 +356,53 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record run of release 1.1 gave these drops at 0.7 V, as release 1.0 did
-(Static drop of the power grid). The
-sign-off ir check holds each M7 strap at the supply over its whole length.
+The record run of release 1.2 gave these drops at 0.7 V (Static drop of the
+power grid, and the recovery record of release 1.2). The sign-off ir check
+holds each M7 strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
-Router's estimate at the  2.62%             1.31%             leaf clock buffers at the
-clock tree                                                    foot of bank 3
-Sign-off ir check         2.87% (20.1 mV)   1.56% (10.9 mV)   (148.0, 57.0) um, at the
-                                                              foot of bank 3
+Router's estimate at the  1.54%             1.26%             leaf clock buffers beside
+clock tree                                                    bank 2's east edge
+Sign-off ir check         1.99% (13.9 mV)   1.50% (10.5 mV)   (129.4, 57.0) um, beside
+                                                              bank 2's east edge
 ========================  ================  ================  ==========================
 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
-for the index SRAM, 22.5 mW in all) and are estimates. The block drew 73.5 mW
-at the bench's workload in the record run of release 1.1.
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 73.2 mW
+at the bench's workload in the record run of release 1.2.
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
 from the bumps to those straps, and along M7 between your M8 straps, comes on
-top of it. With the figures above, your grid has only 0.13% (0.9 mV) left on
-VDD and 1.44% (10.1 mV) on VSS at the block. The worst place is where the
-rails end at the west edge of bank 3 and are fed from one side only, so the
-top's own drop there counts most.
+top of it. With the figures above, your grid has 1.01% (7.1 mV) left on VDD
+and 1.50% (10.5 mV) on VSS at the block. The worst places are where the rails
+end at a macro's side edge and are fed from one side only, so the top's own
+drop there counts most.
 
 Known misses and estimates
 --------------------------
 
-The whole sign-off run of release 1.1 passed, and every one of the project's
-own checks with it (runs/release-1.1.rst). Two figures stand close to their
+The whole sign-off run of release 1.2 passed, and every one of the project's
+own checks with it (runs/release-1.2.rst). Two figures stand close to their
 limits:
 
 - ``s_axis_tvalid``'s pin stands 29 nm west of u_stage1's obstruction, so its
   wire must run 42 um down the macro's edge on M3 before any via fits. Its
-  first cell stands where the macro ends, and the port carries 4.90 fF at the
-  sign-off extraction (limit 5 fF) and 5.62 fF at the flow's own. Its model
-  agrees with the block within 2.44 ps. A move of that pin 0.2 um west, if
-  your floorplan ever allows one, would free it.
-
-The static drop leaves little of the limit to your grid (see Power), and the
-block's hold slack of 9.8 ps at FF leaves room for the 4 to 6 ps by which a
-top's flat timing reads hold inside a block worse than the block alone.
+  first cell stands where the macro ends, and the port carries 4.93 fF at the
+  sign-off extraction (limit 5 fF). A move of that pin 0.2 um west, if your
+  floorplan ever allows one, would free it.
+- The block's hold slack is +5.2 ps at FF, from ``u_desc_pipe.stage1_sideband``
+  to ``desc_out_sideband``, between the descriptor pipe's two clock gates.
+  That only just covers the 4 to 6 ps by which a top's flat timing reads hold
+  inside a block worse than the block alone, so time those paths flat at the
+  top.
 
 The SRAM macros have typical timing views only, derated by 10% at each
 corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the release 1.1 layout met setup by 44.8 ps at SS and hold
-by 9.8 ps at FF. The drop
+sign-off's timing the release 1.2 layout met setup by 36.9 ps at SS and hold
+by 5.2 ps at FF. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.

@@ -7,13 +7,16 @@ stitched netlist with the RTL, the early sign-off run on the stitched DEF,
 the drop estimate once the clock tree stands and the Vt mix and floorplan
 checks, in that order, and stops at the first failure.
 
-It was last measured on commit 4561c21 (the record of release 1.1), through
-``bash .ci/run`` in a fresh clone with an empty build folder, an empty
-``HOME`` and no other environment than ``PATH``. The whole run took 15 min 3 s
-and passed, with the same results as the table below; the drop estimate read
-2.62% on VDD and 1.31% on VSS. On commit d2f2990 (release 1.0) the same run
-took 12 min 17 s and passed. The first run of that day stopped at the drop estimate, whose report
-folder a clean build did not yet have, and that was mended in the Makefile.
+It was last measured on commit 21b90d5 (the sign-off record of release 1.2),
+through ``bash .ci/run`` in a fresh clone with an empty build folder, an empty
+``HOME`` and no other environment than ``PATH``. The whole run took 13 min
+37 s and passed, with the results of the table below; the drop estimate read
+1.54% on VDD and 1.26% on VSS. The later commits of release 1.2 change the
+port stage, which the path does not run, and documents. On commit 4561c21
+(the record of release 1.1) the same run took 15 min 3 s, and on d2f2990
+(release 1.0) 12 min 17 s; both passed. The first run of the 1.0 day stopped
+at the drop estimate, whose report folder a clean build did not yet have, and
+that was mended in the Makefile.
 
 The run's steps and results (the steps were not timed one by one):
 
@@ -26,7 +29,7 @@ Bench step                   bench 15 of 15, coverage and mutants pass,
 Synthesis to scan stitch     8 chains
 Equivalence                  equivalent
 Early sign-off               SIGNOFF PARTIAL, 5 passed
-Drop estimate at the tree    VDD 2.62% within the 2.7% budget
+Drop estimate at the tree    VDD 1.54% within the 2.7% budget
 Vt mix and floorplan         both pass, 3 of 3 planted faults caught
 ===========================  ==========================================
 

@@ -40,3 +40,11 @@ eco-a,00c1c84f4048,2,final ECO,33.80,0.00,10.61,0,0,,,port ECO stage and a third
 eco-a-signoff,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,,slack and electrical only on eco-a: 36 of 36 and 13 of 13
 record-1.1,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,79658,make signoff with --record on 51c9713: SIGNOFF PASS; own checks all pass
 release-1.1,00c1c84f4048,2,sign-off,44.82,0.00,9.81,0,0,,79658,make signoff with --release from a clean checkout of 122ce65: SIGNOFF PASS; own checks all pass
+trial-cts30,00c1c84f4048,2,clock tree,31.10,,9.95,,,,,leaves of 30 sinks within 40 um by hand on 11_detail: 134 fewer clock cells; clock tree estimate 7.92 mW against 8.38
+trial-scan-order,00c1c84f4048,2,scan order,25.70,,9.94,,,,,chains stitched again by leaf on the 1.1 tree settings: 51 scan-shift hold buffers at the stage against about 1500
+trial-rec11,00c1c84f4048,2,recovery,33.54,0.00,4.51,0,0,,,surplus hold buffers off on the 1.1 final layout: 2041 of 3760; router's power recovery changed no cell
+trial-rec20,00c1c84f4048,2,recovery,30.25,0.00,0.85,0,0,,,size and threshold steps with give-back: 1015 cells resized and 2582 nets rerouted in 11.5 min; 0.03 mW over threshold steps alone
+record-1.2a,00c1c84f4048,2,sign-off,39.30,0.00,6.13,0,0,11448,76426,make signoff with --record on d6a1739 (leaves of 30 sinks): SIGNOFF FAIL on clocks (port skew 62.8 ps; clock pin slew 64.3 ps at TT); 72.72 mW
+check-1.2b,00c1c84f4048,2,sign-off,39.99,0.00,5.49,0,0,,,clocks slack electrical power ir only on e0c6814 (chain ends near the mean; 55 ps guard): clocks failed (slew 64.7 ps; port skew 54.3 ps); 73.14 mW
+record-1.2a2,00c1c84f4048,2,sign-off,36.94,0.00,3.31,0,0,11462,76850,signoff-run with --record on 43cb8cb (leaves of 20 sinks): SIGNOFF PASS; port-wires missed scan_in[0] 9.2 fF
+record-1.2,00c1c84f4048,2,sign-off,36.93,0.00,5.23,0,0,11462,76851,signoff-run with --record on 8180657: SIGNOFF PASS; 73.17 mW; drop 1.99%
