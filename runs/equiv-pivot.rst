@@ -170,3 +170,10 @@ proved too, with ``make equiv-pivot FINAL=build/equiv-pivot/17_eco``: both
 routes found all 65 bits equal, and the target took 42 min (log in
 build/equiv-pivot/stage17.log). The rtl check was not rerun on that layout,
 so its list of points there is not known.
+
+Release 1.2 rebuilt the layout from placement, so the proof was run again on
+its final netlists (runs/release-1.2.rst). On the netlist of commit 43cb8cb
+both routes found all 65 bits equal (49 min, nearly all in the 2^39 patterns
+of ``error_2``), and ``make equiv-pivot-fault`` found the planted gate by both
+routes. On the released netlist of commit 8180657 the proof passed
+again in 47 min 17 s, and the planted fault was found by both routes.

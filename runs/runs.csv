@@ -48,3 +48,4 @@ record-1.2a,00c1c84f4048,2,sign-off,39.30,0.00,6.13,0,0,11448,76426,make signoff
 check-1.2b,00c1c84f4048,2,sign-off,39.99,0.00,5.49,0,0,,,clocks slack electrical power ir only on e0c6814 (chain ends near the mean; 55 ps guard): clocks failed (slew 64.7 ps; port skew 54.3 ps); 73.14 mW
 record-1.2a2,00c1c84f4048,2,sign-off,36.94,0.00,3.31,0,0,11462,76850,signoff-run with --record on 43cb8cb (leaves of 20 sinks): SIGNOFF PASS; port-wires missed scan_in[0] 9.2 fF
 record-1.2,00c1c84f4048,2,sign-off,36.93,0.00,5.23,0,0,11462,76851,signoff-run with --record on 8180657: SIGNOFF PASS; 73.17 mW; drop 1.99%
+release-1.2,00c1c84f4048,2,sign-off,36.93,0.00,5.23,0,0,11462,76851,make signoff with --release from a clean checkout of 3529b03: SIGNOFF PASS 30 passed; own checks all pass; final DEF equal to record-1.2

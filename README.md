@@ -10,13 +10,12 @@ AXI4-Lite configuration on `clk_cfg` at half that rate.
 
 ![Final layout](runs/ldl_final.png)
 
-The picture is the final layout of release 1.1, drawn by scripts/picture.py
-from the final DEF (`make picture`) in the record run of commit 51c9713, whose
-final DEF the release run of 122ce65 rebuilt byte-equal (runs/release-1.1.rst): standard
-cells coloured by unit, the seven SRAM macros outlined and named, the 30 um
+The picture is the final layout of release 1.2, drawn by scripts/picture.py
+from the final DEF (`make picture`) of commit 8180657: standard cells
+coloured by unit, the seven SRAM macros outlined and named, the 30 um
 descriptor band dotted and the pins outside the die. runs/ldl_congestion.png
 maps the congestion of a trial global route from scratch of the same layout
-(`make congestion-compare`).
+(`make congestion-compare`). The layout is that of commit 8180657, which the release run rebuilt byte-equal (runs/release-1.2.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the integration notes for the chip team are in
@@ -24,12 +23,12 @@ doc/integration.rst, and the review table is doc/design_review.rst.
 
 ## Targets and results
 
-The figures below come from the release run of release 1.1
-(runs/release-1.1.rst): `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit 122ce65, which rebuilt the layout from synthesis and ran
-the whole sign-off and the project's own checks. The SRAM macros have typical
-timing views and no power model, so every timing figure that touches them, the
-power and the drop are estimates.
+The figures below come from the release run of release 1.2
+(runs/release-1.2.rst): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 3529b03, which ran the whole sign-off and the
+project's own checks on the layout that the flow rebuilt there. The SRAM
+macros have typical timing views and no power model, so every timing figure
+that touches them, the power and the drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -38,18 +37,19 @@ power and the drop are estimates.
 | Pivot loop | at most 13 cycles | 11 cycles | tests/unit/pivot |
 | Coverage | 90% lines and branches | 99.2% lines, 97.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
-| Size | about 50,000 cells | 68,563 synthesized, 79,658 in the final layout | sign-off size, views/ldl_vt_mix.rst |
+| Size | about 50,000 cells; 75,000 in the layout for release 1.2 | 68,563 synthesized, 76,851 in the final layout (1.1: 79,658) | sign-off size, runs/recovery-1.2.rst |
 | Outline | 223.830 x 140.400 um (31,426 um2) | 223.830 x 140.400 um | sign-off goals |
-| Setup, every mode and corner | slack >= 0 at 1,072 ps | +44.8 ps (func SS) | sign-off slack |
-| Hold, every mode and corner | slack >= 0, 5 ps for a top | +9.8 ps (FF, both modes) | sign-off slack |
+| Setup, every mode and corner | slack >= 0 at 1,072 ps, +20 ps in func SS | +36.9 ps (func SS) | sign-off slack |
+| Hold, every mode and corner | slack >= 0, 5 ps for a top | +5.2 ps (FF, both modes) | sign-off slack |
 | Slew, load, port skew | Liberty, 0.32 ns | no pin over a limit | sign-off electrical, clocks |
-| Static drop | 3% a rail | 2.87% on VDD, 1.56% on VSS | sign-off ir, runs/ir-1.rst |
-| Power at the workload | | 73.5 mW | sign-off power |
-| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 2.8%, RVT 90.7% | views/ldl_vt_mix.rst |
+| Static drop | 3% a rail, 2.70% for release 1.2 | 1.99% on VDD, 1.50% on VSS | sign-off ir, runs/recovery-1.2.rst |
+| Power at the workload | 71.0 mW for release 1.2 | 73.17 mW (1.1: 73.5 mW) | sign-off power, `make power-breakdown` |
+| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 1.0%, RVT 94.3% | views/ldl_vt_mix.rst |
 | Routing, DRC, LVS | clean | clean | sign-off routing, drc, lvs |
 | Equivalence | proved | proved; the 52 reciprocal points that the rtl check leaves on random cycles are proved by `make equiv-pivot` | sign-off equiv, rtl; runs/equiv-pivot.rst |
-| Port wires | no signal port over 5 fF | at most 4.90 fF (s_axis_tvalid), every other port under 1.1 fF | `make port-wires`, runs/eco-1.1.rst |
-| Liberty models | within 3 ps of the block | 28 ports within 2.44 ps driven by a BUFx2 and 1.02 ps from an ideal edge, at SS and FF | `make views-check`, runs/eco-1.1.rst |
+| Port wires | no signal port over 5 fF | at most 4.93 fF (s_axis_tvalid), every other port under 0.9 fF | `make port-wires` |
+| Liberty models | within 3 ps of the block | 28 ports within 2.23 ps driven by a BUFx2 and 0.98 ps from an ideal edge, at SS and FF | `make views-check` |
+| Scan shift hold buffers | at most 400 for release 1.2 | 36 (1.1: 2,011) | `make repair-cells`, runs/recovery-1.2.rst |
 
 ## Releases
 
@@ -57,43 +57,42 @@ power and the drop are estimates.
 |---|---|---|
 | 1.0 | d2f2990 | the layout closed in the frozen outline; SIGNOFF PASS, one own check missed (Liberty models on `s_axis_tvalid`) (runs/release-1.0.rst) |
 | 1.1 | 122ce65 | 1.0 with the port ECO: a buffer at each far port's pin, 264 surplus hold buffers off port paths, no pin or abstract change (runs/eco-1.1.rst, runs/release-1.1.rst) |
+| 1.2 | 3529b03 | the layout rebuilt from placement: scan chains ordered on the clock tree, hold repaired only where it misses, surplus hold buffers and threshold voltages recovered, clock buffers off the rails' dead ends; same RTL, outline, pins and abstract (runs/recovery-1.2.rst, runs/release-1.2.rst) |
 
 ## Status
 
-Release 1.1 is commit 122ce65, and the block is signed off in full. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt
-the layout from synthesis, the whole sign-off run ended in SIGNOFF PASS with
-the release bars, every one of the project's own checks passed, and
-signoff/pending is empty. Release 1.0 is commit d2f2990 and stays buildable
-from it.
+Release 1.2 is commit 3529b03. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of it ended in SIGNOFF PASS with the release bars, every one of the
+project's own checks passed, and signoff/pending is empty, so the block is
+signed off in full. Two of the targets set for 1.2, power and cell count, are
+missed and listed below. Releases 1.0 (d2f2990)
+and 1.1 (122ce65) stay buildable from their commits.
 
 Closed: the specification, the model, the full RTL at LANES = 2 (frozen at
 39ddc42 and unchanged since), the bench with coverage and mutants, the
 constraints of both modes, and the layout in the frozen outline, routed and
-filled with no router violation, DRC and LVS clean. The static drop is within
-its limit since the grid feeds the descriptor band (runs/ir-1.rst), the slew
-misses and the hold margin were closed by a second ECO round and hold repair
-before routing (runs/route-2.rst), the gate-level failure was the bench's
-(runs/gatesim-1.rst), and the reciprocal's registers that sign-off's rtl
-check leaves on random cycles are proved by `make equiv-pivot`
-(runs/equiv-pivot.rst). The port ECO of release 1.1 puts each signal port's
-first or last cell at its pin, so the Liberty models agree with the block
-within 3 ps on every compared port (runs/eco-1.1.rst). The hand-off views, the
-integration notes and the Vt-mix report are in. CI runs in about 15 minutes
-(runs/ci.rst).
+filled with no router violation, DRC and LVS clean. Release 1.2 orders the
+scan chains on the built clock tree, so 36 hold buffers sit on scan
+shift paths (1.1: 2,011) and 891 in all (1.1: 3,760). The drop is 1.99%
+on VDD, down from 2.87%, since clock buffers are moved off the rails' dead
+ends beside the macros. The reciprocal's registers that sign-off's rtl check
+leaves on random cycles are proved by `make equiv-pivot` (runs/equiv-pivot.rst,
+and runs/release-1.2.rst for 1.2). The hand-off views, the integration notes
+and the Vt-mix report are in. CI runs in about 14 minutes (runs/ci.rst).
 
 Open:
-- `s_axis_tvalid` carries 4.90 fF of port wire at sign-off's extraction,
-  0.10 fF under the 5 fF limit, and 5.62 fF at the flow's own extraction: its
-  pin stands beside u_stage1, so its wire must run 42 um down the macro's edge
-  before it can turn. Only a pin move frees it (runs/eco-1.1.rst).
-- The drop keeps only 0.13% of the 3% limit on VDD, at the dead end of the
-  rails beside bank 3. M3 straps there cut the estimate by half but did not
-  route (runs/ir-1.rst).
-- The cell count, 68,563 synthesized and 79,658 in the final layout, is well
-  over the planned 50,000 (doc/plan.rst, Lane count). The locked limit is
-  100,000. Half of the 3,760 hold buffers sit on scan shift paths
-  (runs/eco-1.1.rst, Repair cells).
+- Power is 73.17 mW against the 71.0 mW asked for release 1.2. Registers and
+  macros are 58 mW of it, and each clock tree change that saved 0.3 to
+  0.4 mW broke the clock slew or port skew checks (runs/recovery-1.2.rst).
+- The final layout holds 76,851 cells against the 75,000 asked for release
+  1.2, and far more than the planned 50,000 (the locked limit is 100,000).
+  Setup buffers carry loads that their drivers cannot drive alone, and only
+  57 of 587 tried could go.
+- The trial global route overflows 3.8% more gcells east of bank 3 than 1.1
+  did (1,249 against 1,203); detailed routing closes with no violation.
+- `s_axis_tvalid` carries 4.93 fF of port wire at sign-off's extraction,
+  near the 5 fF limit, because its pin stands beside u_stage1; only a pin move
+  frees it (runs/eco-1.1.rst).
 - The SRAM macros have typical timing views and no power model, so the
   figures that rest on them are estimates.
 
@@ -121,10 +120,11 @@ was made.
 | `make bench` | the bench on the RTL under the sign-off command |
 | `make ci` | what CI runs (`bash .ci/run` calls it): the bench with coverage and mutants, the flow through the scan stitch, equivalence of that netlist with the RTL, the early sign-off run on the placed layout, the drop estimate once the clock tree stands, and the floorplan and Vt checks |
 | `make place` | synthesis through detailed placement |
-| `make final` | the whole flow to the final DEF and GDS: two timing ECO rounds, the port ECO and a third round |
+| `make final` | the whole flow to the final DEF and GDS: scan order on the clock tree, two timing ECO rounds, the port ECO, the recovery stage and a third round |
 | `make views` | the hand-off views of the final database; `make views-check` compares the Liberty models with the block, `make port-wires` judges every signal port's wire |
 | `make picture`, `make pin-order`, `make vt-report` | the layout and congestion pictures, the pin order and the Vt-mix report of the final layout (the congestion picture after `make congestion-compare`) |
-| `make congestion-compare`, `make repair-cells`, `make hold-without` | trial routes of the 1.0 and final layouts and the ECO's wire east of bank 3; the repair cells by kind and unit; hold into one endpoint with and without its hold buffers |
+| `make congestion-compare`, `make repair-cells`, `make hold-without` | trial routes of the layout before the port ECO and the final one and the ECO's wire east of bank 3; the repair cells by kind and unit; hold into one endpoint with and without its hold buffers |
+| `make power-breakdown`, `make scan-diagnosis` | the sign-off power by cell class; the clock leaf, gate, skew and shift hold of each pair of chain neighbours |
 | `make equiv-pivot` | proves the reciprocal's seed, error and correction registers in the final netlist cone by cone, in about 42 minutes; `make equiv-pivot-fault` does the same on a copy with one gate changed, which must fail |
 | `make signoff` | the whole flow to GDS, the views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the run |
 
