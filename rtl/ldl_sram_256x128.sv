@@ -14,17 +14,27 @@ module ldl_sram_256x128 (
     logic ce;
     logic write_enable;
     logic read_pending;
+    logic macro_clk;
 
     // Hold the macro off during scan shift
     assign ce = req & ~scan_en;
     assign write_enable = we & ~scan_en;
+
+    // Clock the macro only in a cycle that accesses it
+    // The gate's test pin opens it in scan shift as well, where ce_in and we_in are held low.
+    ldl_clock_gate u_clock_gate (
+        .clk     (clk),
+        .enable  (ce),
+        .scan_en (scan_en),
+        .gclk    (macro_clk)
+    );
 
     fakeram_256x128 u_ram (
         .rd_out  (macro_rdata),
         .addr_in (addr),
         .we_in   (write_enable),
         .wd_in   (wdata),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce)
     );
 
