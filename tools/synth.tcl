@@ -34,16 +34,16 @@ foreach macro $macros {
 
 # Bar cells outside the Vt plan and the scan flow
 # Every flop must be a DFFHQN with an SDFH twin for the scan swap, so DFFHQx4 and the other
-# unscannable flops are barred, and all sequential cells stay RVT.
+# unscannable flops are barred, and all sequential cells and clock gates stay RVT.
 set barred {
     *x1p*_ASAP7* *xp*_ASAP7*
-    SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+    SDF* ICG*_ASAP7_75t_L DFFHQx4* DFFL* DFFASR* DHL* DLL*
     *_ASAP7_75t_SL
     DFFHQN*_ASAP7_75t_L
 }
 if {[info exists ::env(SYNTH_SLVT)] && $::env(SYNTH_SLVT)} {
     set barred [lsearch -all -inline -not -exact $barred *_ASAP7_75t_SL]
-    lappend barred DFFHQN*_ASAP7_75t_SL
+    lappend barred DFFHQN*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 }
 set_dont_use $barred
 
@@ -79,6 +79,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff constraints/ldl_func.sdc
+
+# Gate the clock of each enable group of four bits or more
+# An ICGx4 drives up to 16 flops without a tree behind it. Below four bits the gate's own clock
+# pin and latch cost about what the flops' clocks save (doc/plan.rst, Clock gating).
+set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4
 synthesize -stages $out_dir/stages
 
 # Write netlists and reports
@@ -88,6 +93,7 @@ report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
+write_register_record -flat $out_dir/synth_registers.tsv
 
 # Print a summary for make
 set results [open $out_dir/synth_results.txt]
