@@ -72,9 +72,28 @@ module reset_tb;
   int offset;
   int failures = 0;
   int core_edges = 0;
-  int core_since = -1;
-  int cfg_since = -1;
   bit random_ready = 1'b0;
+
+  // Edge counts. core_since is 0 until rst_core_n falls and then the number of rising edges of
+  // clk_core since; cfg_since the same for rst_cfg_n and clk_cfg. Only the monitors on the rising
+  // edges below write them. The stimulus marks each fall and release in the middle of a core cycle
+  // with a nonblocking write, so a reader on that falling edge sees the value from before it, and a
+  // reader on a rising edge sees it settled; core_release and cfg_release hold the count in the
+  // cycle in which the reset port rose. No check reads a value written on the same edge.
+  bit core_fell = 1'b0;
+  bit cfg_fell = 1'b0;
+  int core_since = 0;
+  int cfg_since = 0;
+  int core_release = -1;
+  int cfg_release = -1;
+
+  // The egress wire in the middle of the cycle that ends at the next rising edge of clk_core
+  logic         mid_tvalid;
+  logic         mid_tlast;
+  logic [63:0]  mid_tdata;
+
+  // First egress beat after the core reset
+  bit beat_done = 1'b0;
   bit beat_seen = 1'b0;
 
   task automatic fail(input string text);
@@ -95,11 +114,22 @@ module reset_tb;
   end
 
   // Count edges since each reset port fell
-  always @(posedge clk_core) if (core_since >= 0) core_since++;
-  always @(posedge clk_cfg) if (cfg_since >= 0) cfg_since++;
+  always @(posedge clk_cfg) if (cfg_fell) cfg_since++;
 
-  // Check control outputs in the middle of each core cycle
+  // The configuration reset window, in clk_cfg edges since rst_cfg_n fell: the synchronizer's output
+  // falls at edge SYNC_STAGES and rises at edge cfg_release + SYNC_STAGES, which is the last edge at
+  // which the CSR flops take the reset, so bvalid, rvalid and irq are low from the cycle after edge
+  // SYNC_STAGES to the cycle after edge cfg_release + SYNC_STAGES.
+  function automatic bit cfg_in_reset_cycle(int since);
+    return since >= SYNC_STAGES && (cfg_release < 0 || since <= cfg_release + SYNC_STAGES);
+  endfunction
+
+  // Check control outputs in the middle of each core cycle, and keep the egress wire for the rising
+  // edge that ends the cycle. m_axis_tvalid, tdata and tlast do not follow any input within a cycle.
   always @(negedge clk_core) begin
+    mid_tvalid = m_axis_tvalid;
+    mid_tlast = m_axis_tlast;
+    mid_tdata = m_axis_tdata;
     if (core_since >= SYNC_STAGES) begin
       if ($isunknown(s_axis_tready)) fail("s_axis_tready unknown");
       if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid unknown");
@@ -109,8 +139,6 @@ module reset_tb;
       if (desc_out_valid === 1'b1) fail("desc_out_valid high with desc_in_valid held low");
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) fail($sformatf("m_axis_tdata unknown in a valid beat: %h", m_axis_tdata));
     end
-    if (core_since >= SYNC_STAGES && rst_core_n === 1'b0 && m_axis_tvalid === 1'b1)
-      fail("m_axis_tvalid not low in core reset");
     if (cfg_since >= SYNC_STAGES) begin
       if ($isunknown(s_axil_awready)) fail("s_axil_awready unknown");
       if ($isunknown(s_axil_wready)) fail("s_axil_wready unknown");
@@ -121,20 +149,58 @@ module reset_tb;
       if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp)) fail("s_axil_bresp unknown in a valid response");
       if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rresp, s_axil_rdata})) fail("s_axil_rdata or rresp unknown in a valid response");
     end
-    if (cfg_since >= SYNC_STAGES && rst_cfg_n === 1'b0 && (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1 || irq === 1'b1))
-      fail("bvalid, rvalid or irq high in configuration reset");
+    if (cfg_in_reset_cycle(cfg_since) && (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1 || irq === 1'b1))
+      fail($sformatf("bvalid, rvalid or irq high in configuration reset, clk_cfg cycle %0d after the reset fell", cfg_since));
   end
 
-  // Take the first egress beat after the core reset
-  // The synchronizer's output asserts at the edge that ends cycle SYNC_STAGES, so a beat taken at
-  // that edge was offered before the logic was in reset, and the first beat to check is the next.
+  // Count the core edges and check the first egress beat after the core reset, in this order, in
+  // one block on each rising edge of clk_core. The beat that moves at edge k is the one on the wire
+  // in cycle k - 1, the cycle that edge ends (kept on its falling edge), with m_axis_tready, which
+  // only the stimulus drives and only on falling edges.
+  // rst_core_n rises in the middle of cycle core_release. The synchronizer's output rises at the
+  // SYNC_STAGES-th edge after that, core_release + SYNC_STAGES, the last edge at which the egress
+  // takes the reset; in the cycle that follows, it loads the reset status beat, which is on the wire
+  // from the next edge and can move at edge core_release + FIRST_BEAT_EDGE, the (SYNC_STAGES + 2)th
+  // after the release, and no earlier. From then m_axis_tvalid must stay high with the reset status
+  // beat until the beat moves. Edges 1 to SYNC_STAGES after the fall end cycles in which the reset
+  // has not yet acted, so their beats are not checked.
+  localparam int FIRST_BEAT_EDGE = SYNC_STAGES + 2;
+
   always @(posedge clk_core) begin
-    if (core_since > SYNC_STAGES && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && !beat_seen) begin
-      beat_seen = 1'b1;
-      if ({m_axis_tlast, m_axis_tdata} !== RESET_STATUS)
-        fail($sformatf("first egress beat %b %h, expected the reset status %h", m_axis_tlast, m_axis_tdata, RESET_STATUS[63:0]));
-      else
-        $display("reset_tb: reset status beat %h at core cycle %0d after the reset fell", m_axis_tdata, core_since);
+    int first;
+    if (core_fell) core_since++;
+    if (core_since > SYNC_STAGES && !beat_done) begin
+      first = core_release < 0 ? -1 : core_release + FIRST_BEAT_EDGE;
+      if (first < 0 || core_since < first) begin
+        // A beat in the reset is reported at every edge; the first beat after the synchronizer's
+        // release ends the check, early or not.
+        if (mid_tvalid === 1'b1 && (first < 0 || core_since <= core_release + SYNC_STAGES))
+          fail($sformatf("egress %s beat %b %h at core edge %0d, in core reset; the first beat after a core reset can move at the %0dth edge after rst_core_n rose%s",
+                         m_axis_tready === 1'b1 ? "took a" : "offered a", mid_tlast, mid_tdata, core_since,
+                         FIRST_BEAT_EDGE, first < 0 ? "" : $sformatf(", edge %0d here", first)));
+        else if (mid_tvalid === 1'b1) begin
+          fail($sformatf("egress %s beat %b %h at core edge %0d, %0d after rst_core_n rose; the first beat after a core reset can move at the %0dth edge after it, edge %0d here, and no earlier",
+                         m_axis_tready === 1'b1 ? "took a" : "offered a", mid_tlast, mid_tdata, core_since,
+                         core_since - core_release, FIRST_BEAT_EDGE, first));
+          if (m_axis_tready === 1'b1) beat_done = 1'b1;
+        end
+      end
+      else if (mid_tvalid !== 1'b1) begin
+        fail($sformatf("m_axis_tvalid %b before core edge %0d, %0d after rst_core_n rose: the reset status beat is not on the wire",
+                       mid_tvalid, core_since, core_since - core_release));
+        beat_done = 1'b1;
+      end
+      else if ({mid_tlast, mid_tdata} !== RESET_STATUS) begin
+        fail($sformatf("first egress beat %b %h at core edge %0d, expected the reset status %h",
+                       mid_tlast, mid_tdata, core_since, RESET_STATUS[63:0]));
+        beat_done = 1'b1;
+      end
+      else if (m_axis_tready === 1'b1) begin
+        beat_seen = 1'b1;
+        beat_done = 1'b1;
+        $display("reset_tb: reset status beat %h moved at core edge %0d after the reset fell, edge %0d after it rose (first possible %0d)",
+                 mid_tdata, core_since, core_since - core_release, FIRST_BEAT_EDGE);
+      end
     end
   end
 
@@ -267,8 +333,8 @@ module reset_tb;
     @(negedge clk_core);
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
-    core_since = 0;
-    cfg_since = 0;
+    core_fell <= 1'b1;
+    cfg_fell <= 1'b1;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = 'x;
     s_axis_tlast = 1'bx;
@@ -295,21 +361,23 @@ module reset_tb;
         repeat (CORE_RESET_CYCLES) @(posedge clk_core);
         @(negedge clk_core);
         rst_core_n = 1'b1;
+        core_release <= core_since;
         $display("reset_tb: rst_core_n high at %0.3f ns", $realtime);
       end
       begin
         repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
         @(negedge clk_core);
         rst_cfg_n = 1'b1;
+        cfg_release <= cfg_since;
         $display("reset_tb: rst_cfg_n high at %0.3f ns", $realtime);
       end
     join
-    if (start_kind != "x") random_ready = 1'b1;
+    if (start_kind != "x") random_ready <= 1'b1;
 
     // Wait for the reset status beat
     repeat (SYNC_STAGES + 1) @(posedge clk_cfg);
-    for (int cycle = 0; cycle < BEAT_TIMEOUT && !beat_seen; cycle++) @(posedge clk_core);
-    if (!beat_seen) fail($sformatf("no egress beat within %0d cycles of the core reset", BEAT_TIMEOUT));
+    for (int cycle = 0; cycle < BEAT_TIMEOUT && !beat_done; cycle++) @(negedge clk_core);
+    if (!beat_done) fail($sformatf("no egress beat within %0d cycles of the core reset", BEAT_TIMEOUT));
 
     // Read the registers back
     cfg_cycle();
