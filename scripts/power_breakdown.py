@@ -7,23 +7,29 @@ its driving instance; and report.json, whose figures the classes must add up to)
 DEF and the synthesized netlist. Each instance gets one class:
 
   clock tree                  buffers and inverters on the nets from clk_core and clk_cfg, walked
-                              in the DEF (the clock-tree, SRAM clock and balance buffers); the
-                              switching power of the clock nets is booked on them
-  registers and clock gates   flops, latches and ICG cells
+                              in the DEF through the clock gates (the clock-tree, SRAM clock and
+                              balance buffers); the switching power of the clock nets is booked
+                              on them
+  clock gates                 ICG cells, split into the gates in front of an SRAM macro's clock
+                              pin and those in front of registers; the switching power of the
+                              gated clock nets is booked on them
+  registers                   flops and latches
   combinational logic         the other cells of the synthesized netlist
   repair                      cells that layout added, by kind and hold buffers by path class,
                               as scripts/repair_cells.py classifies them
   tie cells                   tie cells that layout added
   macros                      the SRAM macros' part of the instance table, and apart from it the
                               power that the sign-off adds to each copy from power.macro_mw of
-                              the sign-off limits, which the table does not hold
+                              the sign-off limits, which the table does not hold; both are also
+                              given for each macro instance, with the clock gate in front of it
   fill and tap                left out; they must carry no power
 
 The figures must close, each within 0.01 mW: the table's internal, switching and leakage sums
 against the report's; power_mw against the sum of the classes with the macros' added part taken
-from the limits; macro_power_mw against the macros' table part plus that added part; and the
-sign-off's own clock, sequential and combinational groups against the same instances summed
-here. --plant adds 1 mW to one instance in memory and passes only if the closing check fails.
+from the limits; macro_power_mw against the macros' table part plus that added part, summed by
+instance; and the sign-off's own clock, sequential and combinational groups against the same
+instances summed here. Every buffer or inverter behind a clock gate must be in the clock tree.
+--plant adds 1 mW to one instance in memory and passes only if the closing check fails.
 """
 
 import argparse
@@ -44,7 +50,7 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 CLOCK_PORTS = ("clk_core", "clk_cfg")
-REGISTERS = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
+REGISTERS = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATES = re.compile(r"^ICG")
 CLOCK_FOLLOW = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
@@ -53,7 +59,10 @@ DEFAULT_LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "ldl.limit
 # Rows of the breakdown: key, label, and the key of the row it is a part of
 ROWS = [
     ("clock", "Clock tree", None),
-    ("registers", "Registers and clock gates", None),
+    ("gates", "Clock gates", None),
+    ("gates/SRAM", "Clock gates: SRAM macros", "gates"),
+    ("gates/registers", "Clock gates: registers", "gates"),
+    ("registers", "Registers", None),
     ("logic", "Combinational logic", None),
     ("repair", "Repair cells", None),
     ("setup rebuffering", "Repair: setup rebuffering", "repair"),
@@ -80,6 +89,10 @@ class InputError(Exception):
 
 class NotClosed(Exception):
     """The figures do not close."""
+
+
+class Misplaced(Exception):
+    """A cell is in the wrong class."""
 
 
 def read_figures(path):
@@ -140,8 +153,8 @@ def read_macro_mw(path):
     return given
 
 
-def clock_walk(cells, nets):
-    """Cells reached from the clock ports through buffers, inverters and clock gates; loads that end the walk elsewhere."""
+def pin_maps(nets):
+    """Nets driven by each instance, and the instance pins on each net that are loads."""
     drives = defaultdict(list)
     loads = defaultdict(list)
     for net, pins in nets.items():
@@ -152,6 +165,11 @@ def clock_walk(cells, nets):
                 drives[inst].append(net)
             else:
                 loads[net].append((inst, pin))
+    return drives, loads
+
+
+def clock_walk(cells, nets, drives, loads):
+    """Cells reached from the clock ports through buffers, inverters and clock gates; loads that end the walk elsewhere."""
     stack = [net for net, pins in nets.items() if any(inst == "PIN" and pin in CLOCK_PORTS for inst, pin in pins)]
     if len(stack) != len(CLOCK_PORTS):
         raise InputError(f"the DEF has {len(stack)} nets on the clock ports {', '.join(CLOCK_PORTS)}")
@@ -167,6 +185,28 @@ def clock_walk(cells, nets):
             elif not ((REGISTERS.match(master) and pin == "CLK") or master.startswith(repair_cells.MACROS)):
                 odd.add(f"{inst} ({master}) pin {pin}")
     return reached, sorted(odd)
+
+
+def behind_gates(cells, drives, loads):
+    """{gate: (buffers and inverters behind it, loads where its tree ends)}, walked apart from clock_walk."""
+    found = {}
+    for gate, master in cells.items():
+        if not CLOCK_GATES.match(master):
+            continue
+        buffers = set()
+        ends = set()
+        stack = list(drives[gate])
+        while stack:
+            for inst, _ in loads[stack.pop()]:
+                load = cells.get(inst, "")
+                if CLOCK_FOLLOW.match(load) and not CLOCK_GATES.match(load):
+                    if inst not in buffers:
+                        buffers.add(inst)
+                        stack.extend(drives[inst])
+                else:
+                    ends.add(inst)
+        found[gate] = (buffers, ends)
+    return found
 
 
 def breakdown(args, plant):
@@ -207,16 +247,29 @@ def breakdown(args, plant):
         table[planted] = (cell, [watts[0] + PLANT_W, watts[1], watts[2], watts[3] + PLANT_W])
 
     repair = repair_cells.classify(synth, cells, nets)
-    walked, odd = clock_walk(cells, nets)
+    drives, loads = pin_maps(nets)
+    walked, odd = clock_walk(cells, nets, drives, loads)
     named = {inst for inst, kind in repair["kind"].items() if kind == "clock tree"}
 
+    # Split the clock gates by what their tree ends on
+    fanout = behind_gates(cells, drives, loads)
+    gate_of = {}
+    for gate, (_, ends) in fanout.items():
+        for inst in ends:
+            if cells.get(inst, "").startswith(repair_cells.MACROS):
+                gate_of[inst] = gate
+    sram_gates = set(gate_of.values())
+
     rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    classed = {}
     group = {}  # the sign-off's own group of each instance: clock, sequential, combinational, macro
     for inst, (cell, watts) in table.items():
         if left_out(inst, cell):
             key = "fill"
         elif cell.startswith(repair_cells.MACROS):
             key = "macro"
+        elif CLOCK_GATES.match(cell):
+            key = "gates"
         elif REGISTERS.match(cell):
             key = "registers"
         elif inst in walked or inst in named:
@@ -227,13 +280,16 @@ def breakdown(args, plant):
             key = repair["kind"].get(inst, "other")
             if key == "clock tree":
                 key = "clock"
+        classed[inst] = key
         group[inst] = ("macro" if key == "macro" else "clock" if inst in walked else
-                       "sequential" if key == "registers" else "combinational")
+                       "sequential" if key in ("registers", "gates") else "combinational")
         keys = [key]
         if key in PARTS:
             keys.append("repair")
         if key == "hold buffer":
             keys.append(f"hold/{repair['hold'][inst]}")
+        if key == "gates":
+            keys.append("gates/SRAM" if inst in sram_gates else "gates/registers")
         for row in keys:
             rows[row][0] += 1
             for index in range(4):
@@ -241,12 +297,28 @@ def breakdown(args, plant):
     if rows["fill"][4] != 0 or any(rows["fill"][index] for index in (1, 2, 3)):
         raise NotClosed(f"fill and tap cells carry {rows['fill'][4]:.6f} mW")
 
+    # Check that the tree behind each gate stays in the clock tree
+    behind = set().union(*(buffers for buffers, _ in fanout.values()))
+    astray = sorted(inst for inst in behind if classed.get(inst) != "clock" or inst not in walked)
+    if astray:
+        raise Misplaced(f"{len(astray)} of the {len(behind)} buffers and inverters behind clock gates are not counted "
+                        "as clock tree, such as " + ", ".join(
+                            f"{inst} (class {classed.get(inst, 'none')}, "
+                            f"{'on' if inst in walked else 'off'} the walk from the clock ports)" for inst in astray[:3]))
+
+    # Give each macro its table part, its specification part and its gate
+    macros = []
+    for inst in sorted(inst for inst, (cell, _) in table.items() if cell.startswith(repair_cells.MACROS)):
+        cell, watts = table[inst]
+        gate = gate_of.get(inst)
+        macros.append({"instance": inst, "cell": cell, "mw": [value * 1e3 for value in watts],
+                       "spec": macro_mw.get(cell, 0.0), "gate": gate,
+                       "gate_mw": table[gate][1][3] * 1e3 if gate in table else None})
     copies = defaultdict(int)
-    for inst, master in cells.items():
-        if master.startswith(repair_cells.MACROS):
-            copies[master] += 1
-    added = sum(macro_mw.get(master, 0.0) * count for master, count in copies.items())
-    rows["macro spec"] = [sum(copies.values()), None, None, None, added]
+    for macro in macros:
+        copies[macro["cell"]] += 1
+    added = sum(macro["spec"] for macro in macros)
+    rows["macro spec"] = [len(macros), None, None, None, added]
 
     top = [key for key, _, part_of in ROWS if part_of is None]
     total = [sum(rows[key][index] or 0.0 for key in top) for index in range(5)]
@@ -256,7 +328,8 @@ def breakdown(args, plant):
         ("internal_power_mw", figures["internal_power_mw"], table_mw[0], "the table's internal power"),
         ("switching_power_mw", figures["switching_power_mw"], table_mw[1], "the table's switching power"),
         ("leakage_power_mw", figures["leakage_power_mw"], table_mw[2], "the table's leakage power"),
-        ("macro_power_mw", figures["macro_power_mw"], rows["macro"][4] + added, "macros' table part + specification"),
+        ("macro_power_mw", figures["macro_power_mw"], sum(macro["mw"][3] + macro["spec"] for macro in macros),
+         "each macro's table part + specification"),
         ("power_mw", figures["power_mw"], total[4], "the sum of the classes"),
     ]
     for name in ("clock", "sequential", "combinational"):
@@ -273,18 +346,24 @@ def breakdown(args, plant):
         notes.append(f"{len(odd)} loads of the clock nets are neither followed nor a register's clock or a macro, such as {', '.join(odd[:3])}")
     if named - walked:
         notes.append(f"{len(named - walked)} cells named as clock tree are not on the clock nets, such as {', '.join(sorted(named - walked)[:3])}")
-    unnamed = sorted(inst for inst in walked - named if not REGISTERS.match(cells[inst]))
+    unnamed = sorted(inst for inst in walked - named if not CLOCK_GATES.match(cells[inst]))
     if unnamed:
         notes.append(f"{len(unnamed)} buffers or inverters on the clock nets are not named as clock tree, such as {', '.join(unnamed[:3])}")
+    mixed = sorted(gate for gate in sram_gates
+                   if any(not cells.get(inst, "").startswith(repair_cells.MACROS) for inst in fanout[gate][1]))
+    if mixed:
+        notes.append(f"{len(mixed)} clock gates in front of a macro clock other loads as well, such as {', '.join(mixed[:3])}")
+    idle = sorted(gate for gate, (_, ends) in fanout.items() if not ends)
+    if idle:
+        notes.append(f"{len(idle)} clock gates clock nothing, such as {', '.join(idle[:3])}")
     spec = "; ".join(f"{count} x {master} at {macro_mw[master]:g} mW" for master, count in sorted(copies.items())
                      if master in macro_mw)
     unlisted = sorted(master for master in copies if master not in macro_mw)
     if unlisted:
         notes.append(f"macros with no power.macro_mw in {args.limits}: {', '.join(unlisted)}")
-    gates = sum(1 for inst, (cell, _) in table.items() if CLOCK_GATES.match(cell))
     return {"figures": figures, "rows": rows, "total": total, "table_mw": table_mw, "added": added, "spec": spec,
-            "checks": checks, "failed": failed, "notes": notes, "planted": planted, "gates": gates,
-            "walked": len(walked)}
+            "checks": checks, "failed": failed, "notes": notes, "planted": planted, "macros": macros,
+            "behind": len(behind)}
 
 
 def render(args, found):
@@ -298,7 +377,7 @@ def render(args, found):
     body = []
     for key, label, part_of in ROWS:
         count, internal, switching, leakage, watts = rows[key]
-        if part_of and count == 0 or key == "other" and count == 0:
+        if count == 0 and (part_of and part_of != "gates" or key == "other"):
             continue
         body.append((label, f"{count:,}", number(internal), number(switching), number(leakage), number(watts),
                      number(100 * watts / power, 1)))
@@ -312,19 +391,32 @@ def render(args, found):
                 f"{found['added']:.3f} ({found['spec']}); macro_power_mw {figures['macro_power_mw']:.3f} = "
                 f"{rows['macro'][4]:.3f} from the table + {found['added']:.3f}.")
     explain = [
-        "Rows named Repair: are parts of Repair cells, and rows named Hold buffers: parts of its hold buffers; "
-        "the total adds up the other rows.",
-        f"The clock tree is the {found['walked'] - found['gates']:,} buffers walked on the nets from "
-        f"{' and '.join(CLOCK_PORTS)}; the switching power of the clock nets is booked on them. "
-        f"Registers and clock gates hold {found['gates']} ICG cells, which the sign-off counts in clock_power_mw.",
+        "Rows named Repair: are parts of Repair cells, rows named Hold buffers: parts of its hold buffers, "
+        "and rows named Clock gates: parts of Clock gates; the total adds up the other rows.",
+        f"The clock tree is the {rows['clock'][0]:,} buffers walked on the nets from "
+        f"{' and '.join(CLOCK_PORTS)} and through the clock gates; the switching power of the clock nets is booked "
+        f"on them. {found['behind']:,} of them are behind a clock gate.",
+        f"Clock gates hold {rows['gates'][0]:,} ICG cells, {rows['gates/SRAM'][0]:,} of them in front of an SRAM "
+        "macro's clock pin. The switching power of each gated clock net is booked on its gate, "
+        "and the sign-off counts the gates in clock_power_mw.",
         "The macros' specification part has no split into internal, switching and leakage: "
         "the total's columns other than Total mW are the instance table's.",
     ]
+    macro_header = ("Macro", "Cell", "Internal mW", "Switching mW", "Leakage mW", "Table mW", "Specification mW",
+                    "Total mW", "Clock gate", "Gate uW")
+    macro_body = [(macro["instance"], macro["cell"], *(number(value) for value in macro["mw"]), number(macro["spec"]),
+                   number(macro["mw"][3] + macro["spec"]), macro["gate"] or "-",
+                   number(None if macro["gate_mw"] is None else macro["gate_mw"] * 1e3, 2))
+                  for macro in found["macros"]]
+    sums = [sum(macro["mw"][index] for macro in found["macros"]) for index in range(4)]
+    gated = [macro["gate_mw"] for macro in found["macros"] if macro["gate_mw"] is not None]
+    macro_body.append(("Total", "", *(number(value) for value in sums), number(found["added"]),
+                       number(sums[3] + found["added"]), "", number(sum(gated) * 1e3 if gated else None, 2)))
     check_rows = [(name, number(figure, 4), number(ours, 4), f"{round(ours - figure, 4) + 0.0:+.4f}", what,
                    "PASS" if abs(ours - figure) <= TOLERANCE_MW else "FAIL")
                   for name, figure, ours, what in found["checks"]]
     check_header = ("Figure", "report.json mW", "Here mW", "Off mW", "Here from", "Result")
-    return header, body, relation, explain, check_header, check_rows
+    return header, body, relation, explain, check_header, check_rows, macro_header, macro_body
 
 
 def rst_table(header, rows, right=()):
@@ -353,7 +445,7 @@ def main():
         found = breakdown(args, args.plant)
         if found["failed"]:
             raise NotClosed("; ".join(found["failed"]))
-    except InputError as error:
+    except (InputError, Misplaced) as error:
         print(f"power_breakdown: FAIL, {error}")
         return 1
     except NotClosed as error:
@@ -367,10 +459,12 @@ def main():
         print(f"power_breakdown: FAIL, planted 1 mW on {found['planted']} is not caught: the figures still close")
         return 1
 
-    header, body, relation, explain, check_header, check_rows = render(args, found)
+    header, body, relation, explain, check_header, check_rows, macro_header, macro_body = render(args, found)
     right = tuple(range(1, len(header)))
+    macro_right = (2, 3, 4, 5, 6, 7, 9)
     lines = [f"power_breakdown: {args.signoff} with {args.layout} and {args.synth}", "", relation, ""]
     lines += rst_table(header, body, right)
+    lines += [""] + rst_table(macro_header, macro_body, macro_right)
     lines += [""] + rst_table(check_header, check_rows, (1, 2, 3))
     lines += [""] + explain + [f"Note: {note}" for note in found["notes"]]
     lines += ["", f"power_breakdown: PASS, the classes close: {found['total'][4]:.4f} mW against power_mw "
@@ -383,6 +477,8 @@ def main():
                 f"From the sign-off folder {args.signoff} and the DEF {args.layout} (synthesized netlist {args.synth}),",
                 "at the typical corner with the simulated workload's activity.", "", relation, ""]
         text += rst_table(header, body, right)
+        text += ["", "Macros by instance, with the clock gate in front of each clock pin:", ""]
+        text += rst_table(macro_header, macro_body, macro_right)
         text += ["", ] + [f"- {line}" for line in explain + [f"Note: {note}" for note in found["notes"]]]
         text += ["", "Closing checks, each within 0.01 mW:", ""] + rst_table(check_header, check_rows, (1, 2, 3))
         try:
