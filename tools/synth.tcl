@@ -81,9 +81,10 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff constraints/ldl_func.sdc
 
 # Gate the clock of each enable group of four bits or more
-# An ICGx4 drives up to 16 flops without a tree behind it. Below four bits the gate's own clock
-# pin and latch cost about what the flops' clocks save (doc/plan.rst, Clock gating).
-set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4
+# An ICGx4 takes up to 16 flops. Below four bits the gate's own clock pin and latch cost about
+# what the flops' clocks save (doc/plan.rst, Clock gating). The block-done slot loads on
+# m_axis_tready, which arrives too late in the cycle for a gate clocked ahead of its flops.
+set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4 -except {u_egress/eg_blk_done_slot}
 synthesize -stages $out_dir/stages
 
 # Write netlists and reports
