@@ -149,6 +149,16 @@ $(SYNTH_DIR)/final.gds: $(SYNTH_DIR)/final.def flow/gds.py
 equiv-final: $(FINAL).v
 	$(check_equiv_final)
 
+# Clock gating of the final and of the synthesized netlist, each passing only once a gate taken
+# out in memory is caught
+.PHONY: clock-gating clock-gating-synth
+clock-gating: $(FINAL).v
+	$(check_clock_gating)
+
+clock-gating-synth: $(SYNTH_DIR)/synth.v
+	python3 scripts/clock_gating_count.py --netlist $< --record $(SYNTH_DIR)/synth_registers.tsv \
+	    --out $(SYNTH_DIR)/own/clock_gating_synth --plant
+
 # Sign-off: the views, the whole run, then the own checks of the final layout, each run whatever
 # the others give
 signoff: final
@@ -159,7 +169,8 @@ signoff-run:
 
 # Run each own check, and fail only on a miss that signoff/pending does not list
 # A pending row without a colon names an own check.
-OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree views port_wires
+OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree views port_wires \
+    clock_gating
 check_equiv_final = $(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
 check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
     --synth $(SYNTH_DIR)/synth.v
@@ -172,6 +183,8 @@ check_views = $(MAKE) --no-print-directory views-check
 check_port_wires = $(MAKE) --no-print-directory port-wires
 check_clock_tree = CLOCK_CORNER=TT CLOCK_SDC=$(SDC) CLOCK_DEF=$(SYNTH_DIR)/final.def CLOCK_SPEF=$(FINAL).spef \
     openroad -no_init -exit scripts/clock_tree_report.tcl
+check_clock_gating = python3 scripts/clock_gating_count.py --netlist $(FINAL).v --record $(SYNTH_DIR)/synth_registers.tsv \
+    --out $(SYNTH_DIR)/own/clock_gating --plant
 
 own-checks: $(SYNTH_DIR)/final.def $(FINAL).v
 	@mkdir -p $(SYNTH_DIR)/own
