@@ -289,6 +289,15 @@ After a core reset, the egress sends one status beat with code RESET before
 its next packet header. The ingress keeps ``s_axis_tready`` low until the
 next START is accepted.
 
+That status beat is the first egress beat after a core reset
+(``m_axis_tdata`` = 0x5E00_FF00_0000_00FF, ``m_axis_tlast`` high).
+``m_axis_tvalid`` is low from the second rising edge of ``clk_core`` after
+``rst_core_n`` falls until the third edge after it rises, and high from that
+edge on, so the beat moves at the fourth edge after the release at the
+earliest, or at the first later edge with ``m_axis_tready`` high. A release
+that misses setup at the first synchronizer flop moves each of these edges one
+later. tests/reset checks exactly this.
+
 Modes
 -----
 
@@ -469,6 +478,96 @@ of at least 28 ps at FF, which their hold into the SRAM sets, and the banks
 need none. The lead must stay under about 130 ps at SS, where setup into
 u_bank0 binds (its lead there is 62.4 ps). Every SRAM meets this. These
 figures rest on the typical-only SRAM models and are estimates.
+
+Clock gating
+------------
+
+Most registers of the block load through an enable and change in about 1% of
+the cycles or fewer at the workload, and each SRAM macro draws its clock pin
+energy (1.345 pJ an edge in its Liberty view) on every edge while it is
+accessed in 1 to 10% of the cycles. Both are gated, so that the clock reaches
+a register or a macro only in a cycle that can change it.
+
+Synthesis puts an RVT ICGx4 in front of every enable group of four bits or
+more, with up to 16 flops behind one gate. The egress block-done slot stays
+ungated, because its enable follows ``m_axis_tready``, which arrives too late
+in the cycle for a gate. The enable is the register's own
+load condition, so the function and the cycle timing stay as the RTL writes
+them, and the sign-off equivalence proves each gate as an enable. The RTL
+gates the two descriptor pipe stages (288 flops each) and the seven macros
+itself, with ICGx1 cells in ldl_clock_gate. Below four bits a gate costs about
+what it saves: its latch draws about 1 uW at the workload and its clock pin
+(2.19 fF) about as much on the tree, against about 1.3 uW for the clock of one
+idle flop.
+
+The table gives the groups by unit, from the synthesized netlist and the
+activity and instance power of the release 1.2 sign-off run, whose registers
+carry the same names. The duty is the share of cycles in which at least one
+bit of a group changed, which is a lower bound on the share in which its gate
+opens. The saving counts the flops' internal clock power and their clock pin
+load on the tree while the gate is closed, less each gate's own power. The
+table is written by scripts/gating_plan.py (``make gating-plan`` with
+``GATING_BASE`` set to the sign-off folder of release 1.2).
+
+=================  =====  =====  =====  ===========  ===========  ==========  ============
+Unit               Flops  Gated  Gates  Bits a gate  Duty median  Flop power  Saving
+=================  =====  =====  =====  ===========  ===========  ==========  ============
+u_bank_if          2768   2752   172    16.0         0.7%         2.90 mW     3.12 mW
+u_index_unit       2155   1717   131    13.1         0.0%         1.91 mW     2.02 mW
+u_pivot            2056   1344   84     16.0         0.0%         1.42 mW     1.54 mW
+u_egress           1862   1830   136    13.5         0.0%         1.98 mW     2.10 mW
+u_lane0            1719   1152   72     16.0         1.1%         1.21 mW     1.30 mW
+u_lane1            1719   1152   72     16.0         1.1%         1.21 mW     1.29 mW
+u_ctrl             1165   989    87     11.4         0.3%         1.11 mW     1.05 mW
+u_desc_pipe        578    576    2      288.0        25.6%        0.70 mW     gated before
+u_ingress          146    137    12     11.4         1.8%         0.15 mW     0.15 mW
+u_bank0 .. 3       388    384    24     16.0         3.8%         0.42 mW     0.42 mW
+u_csr              120    55     5      11.0         0.0%         0.03 mW     0.03 mW
+u_stage0, 1        130    128    8      16.0         1.0%         0.14 mW     0.14 mW
+u_index            17     16     1      16.0         0.6%         0.02 mW     0.02 mW
+reset sync         4      0      0      \-           \-           0.00 mW     0.00 mW
+total              14827  12232  806                              13.21 mW    13.21 mW
+=================  =====  =====  =====  ===========  ===========  ==========  ============
+
+The lanes and the pivot keep their pipeline registers, which load every
+cycle, on the free clock. scripts/clock_gating_count.py counts the gated flops
+of the final netlist and lists each group left ungated with its reason, from
+the reviewed list in scripts/clock_gating_ungated.tsv.
+
+Each macro's gate opens in a cycle with ``ce_in`` high, which is the cycle of
+a read or a write, and in scan shift by its test pin, where ``ce_in`` and
+``we_in`` are held low and the macro does nothing. The read data register
+beside each macro loads only in the cycle after a read, and synthesis gates
+it with the rest.
+
+==============  ===============  ==========  ============  ========
+Macro           Cell             ce_in high  1.2 internal  Saving
+==============  ===============  ==========  ============  ========
+u_bank0 .. 3    fakeram_256x128  10.3%       2.51 mW each  8.98 mW
+u_index         fakeram7_256x32  1.1%        2.51 mW       2.48 mW
+u_stage0        fakeram_256x64   3.9%        2.51 mW       2.41 mW
+u_stage1        fakeram_256x64   3.3%        2.51 mW       2.42 mW
+total                                                      16.32 mW
+==============  ===============  ==========  ============  ========
+
+Together the gates should take about 29.5 mW off the 73.17 mW of release
+1.2, to about 44 mW with the specification's 22.5 mW of macro power, before
+the savings on the clock tree above the gates. The target is 52.0 mW.
+
+A gate's clock pin is its branch's insertion delay and the gate's own delay
+ahead of its registers, so an enable must arrive that much earlier than a
+register's data, and the gate's setup check (the clock gating check) is timed
+at SS with the other endpoints. Synthesis leaves the multiplexer where an
+enable is late. Each macro's gate is clocked ahead of the registers by the
+SRAM lead and the gate's delay, so ``ce_in`` at the gate has the period less
+that time. The tree stage moves each macro's gate beside the macro's clock
+pin and feeds it from the early tap that the SRAM lead needs, with any delay
+buffers in front of the gate.
+
+Every gate's test enable is on ``scan_en``: the RTL gates by their port, the
+synthesized ones by the scan swap stage, which moves each test pin from its
+tie cell to ``scan_en``. Scan shift therefore clocks every flop, and the gates
+are timed in the ``shift`` mode with the test pin held high.
 
 Lane count
 ----------

@@ -1,6 +1,7 @@
 # Hand-off views of the final layout
 
-.PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without scan-diagnosis power-breakdown
+.PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without scan-diagnosis power-breakdown \
+    gating-plan
 
 # Name the build files by their full paths as prerequisites, which no rule makes, so that
 # these views follow a finished flow run but never start one. A missing file stops make.
@@ -84,6 +85,15 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --
 power-breakdown: scripts/power_breakdown.py scripts/repair_cells.py
 	$(POWER_BREAKDOWN) --plant
 	$(POWER_BREAKDOWN) --report $(POWER_REPORT)
+
+# Clock gating plan: the synthesized gates by unit, with the saving estimated from the activity
+# and instance power of an earlier sign-off run of the ungated design (GATING_BASE), whose
+# registers carry the same names. The table in doc/plan.rst, Clock gating, comes from this.
+GATING_BASE ?= build/signoff-1.2
+
+gating-plan: $(SYNTH_DIR)/synth.v scripts/gating_plan.py
+	python3 scripts/gating_plan.py --record $(SYNTH_DIR)/synth_registers.tsv --netlist $(SYNTH_DIR)/synth.v \
+	    --previous $(GATING_BASE)
 
 # Hold into one endpoint with and without given hold buffers, at the fast corner of each mode,
 # on the released layout before the port ECO
