@@ -7,17 +7,87 @@ source flow/open.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the net
-# The tree builder gives macros a tree of their own, clocked far ahead of the registers, so
-# the SRAMs are hung on the register tree once it stands.
+# Take the SRAM clock gates off the net
+# Each SRAM is clocked through a gate of its own. The tree builder would balance the gate with
+# the registers and clock the macro late, so the gates are hung on the register tree ahead of the
+# registers once it stands.
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend srams $inst
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} continue
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    lappend srams [list $inst $gate]
+    [$gate findITerm CLK] disconnect
+}
+
+# Split each clock gate whose flops spread wider than a leaf cluster
+# Synthesis gates an enable group wherever its flops end up, so one gate's flops can lie 200 um
+# apart. The tree behind such a gate clocks it about 200 ps ahead of its flops, which the enable
+# loses, and its wires crowd the channels. Each part of the group within one cluster's span gets
+# a copy of the gate beside it, on the same enable, test pin and clock.
+proc split_group {points limit} {
+    if {[llength $points] < 2} { return [list $points] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit} { return [list $points] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_group [lrange $sorted 0 $half-1] $limit] [split_group [lrange $sorted $half end] $limit]
+}
+set span_limit [expr {round($clock_gate_span * $dbu)}]
+set copies 0
+set split 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set points {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} { set points {}; break }
+        lassign [$iterm getAvgXY] - x y
+        lappend points [list $iterm $x $y]
+    }
+    set parts [split_group $points $span_limit]
+    if {[llength $parts] < 2} continue
+    incr split
+    set index 0
+    foreach part $parts {
+        set xs [lmap point $part { lindex $point 1 }]
+        set ys [lmap point $part { lindex $point 2 }]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split$index]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block [$gate getName]_split$index]
+            [$copy findITerm GCLK] connect $net
+            foreach point $part {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr index
     }
 }
+global_connect
+detailed_placement
+require_legal_placement
+puts "cts: $split clock gates split, $copies copies beside their flops"
 
 # Build both trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -65,8 +135,8 @@ proc arrival_at {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Hang each SRAM on the register tree through a buffer of its own
-# The buffer stands beside the clock pin, so that the tree sees a small load however far the
+# Hang each SRAM's clock gate on the register tree
+# The gate moves beside the clock pin, so that the tree sees a small load however far the
 # tap. It is fed by the nearest tree buffer that leads the registers' mean arrival at the fast
 # corner by the set lead and a reserve for the wire, and an earlier tap is taken while the lead
 # falls short. Delay buffers in front of the pin then bring the lead into its window.
@@ -79,19 +149,18 @@ dict for {name entry} [tree_nets $block clk_core] {
     set arrival [arrival_at [$driver getName]/Y fast]
     if {$arrival <= $latest} { lappend taps [list $driver $net $arrival] }
 }
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-foreach inst $srams {
+set sram_gate_master [[ord::get_db] findMaster $sram_clock_gate]
+foreach entry $srams {
+    lassign $entry inst gate
     set name [$inst getName]
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] - pin_x pin_y
-    set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set local [odb::dbNet_create $block ${name}_clock]
-    $local setSigType CLOCK
-    [$buffer findITerm Y] connect $local
-    $pin connect $local
-    set input [$buffer findITerm A]
+
+    # Size the gate for the macro's 25 fF clock pin, which an ICGx1 drives with a 390 ps edge
+    $gate swapMaster $sram_gate_master
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    set input [$gate findITerm CLK]
 
     # Try taps from the nearest on, each one earlier than the last by the shortfall
     set reserve 0.0
@@ -130,7 +199,7 @@ foreach inst $srams {
     }
     for {set step 0} {$step < 16} {incr step} {
         if {$lead <= $sram_clock_lead + $sram_lead_tolerance} break
-        insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins $name/clk] -buffer_name sram_clock
+        insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_name sram_clock
         estimate_parasitics -placement
         set lead [expr {$register_arrival - [arrival_at $name/clk fast]}]
     }
@@ -198,7 +267,7 @@ foreach inst [$block getInsts] {
 }
 set moved 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|clkload|cfg_balance|sram_clock|delaybuf)|_clock_buffer$} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|clkload|cfg_balance|sram_clock|delaybuf)|\.u_clock_gate\.u_icg$} [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     foreach zone $zones {

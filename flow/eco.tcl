@@ -40,7 +40,7 @@ set_max_transition 320 -clock_path [all_clocks]
 # Repair what misses, moving only the cells that change
 # Unchanged cells are locked through detailed placement and the routes of the nets that the
 # repair touched are redone in an incremental route.
-set rerouted [expr {$setup < $setup_margin + $eco_setup_guard || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0}]
+set rerouted [expr {$setup < $eco_setup_margin + $eco_setup_guard || $hold < $eco_hold_margin || $over > 0 || [dict size $slow_drivers] > 0}]
 if {$rerouted} {
     remove_fillers
     set before {}
@@ -58,7 +58,7 @@ if {$rerouted} {
     for {set round 0} {$round < $eco_surplus_rounds} {incr round} {
         set best ""
         set best_slack [expr {$eco_hold_margin + $eco_hold_buffer_delay}]
-        foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$setup_margin + $eco_setup_guard}]] {
+        foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$eco_setup_margin + $eco_setup_guard}]] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
@@ -94,7 +94,7 @@ if {$rerouted} {
     # Setup and hold are repaired after the clock buffers change size, since the new sizes move
     # the clock arrivals. Each repair leaves a path that already meets its margin alone, so that
     # no hold buffer goes in where the extracted wires hold without it.
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
     if {[sta::worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     }

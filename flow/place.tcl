@@ -69,7 +69,32 @@ if {$channel_open > 0} {
 if {$place_padding > 0} {
     set_placement_padding -global -left $place_padding -right $place_padding
 }
-global_placement -timing_driven -routability_driven -density $place_density
+# Place, and draw again while the index unit lands east of the bank interface
+# The index unit belongs beside its SRAM and the staging SRAMs in the west, and the bank
+# interface beside the banks' east channel and the egress. Both arrangements are near minima
+# of the placer, and a draw that swaps them routes about 2,000 wires across the bank wall,
+# whose channels then overflow.
+proc unit_mean_x {block prefix} {
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} continue
+        set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+        incr count
+    }
+    if {$count == 0} { error "place: no cell of $prefix" }
+    expr {$sum / $count / [[$block getDb] getDbuPerMicron]}
+}
+set seed $place_seed
+for {set draw 0} {$draw < $place_draws} {incr draw} {
+    global_placement -timing_driven -routability_driven -density $place_density -random_seed $seed
+    set index_x [unit_mean_x $block $place_west_unit]
+    set bank_x [unit_mean_x $block $place_east_unit]
+    puts [format "place: seed %d, %s at %.1f um and %s at %.1f um" $seed $place_west_unit $index_x $place_east_unit $bank_x]
+    if {$index_x < $bank_x} break
+    incr seed
+}
+if {$index_x >= $bank_x} { error "place: $place_draws draws put $place_west_unit east of $place_east_unit" }
 set_placement_padding -global -left 0 -right 0
 
 estimate_parasitics -placement

@@ -43,6 +43,24 @@ proc clock_port_of {iterm} {
     return ""
 }
 
+# The clock gate behind which a clock pin sits, or else its leaf net
+proc clock_group {iterm} {
+    set leaf [$iterm getNet]
+    set net $leaf
+    while {$net ne "NULL"} {
+        set source ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set source [$other getInst] }
+        }
+        if {$source eq ""} break
+        set cell [[$source getMaster] getName]
+        if {[string match ICG* $cell]} { return [$source getName] }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $cell]} break
+        set net [[$source findITerm A] getNet]
+    }
+    return [$leaf getName]
+}
+
 # The one load of a net, or nothing where it has several
 proc only_load {net} {
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
@@ -88,7 +106,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set ends $chain [list $head $tail]
 }
 
-# Group each clock's scan flops by their clock leaf
+# Group each clock's scan flops by their clock gate, or by their leaf where none
+# The leaves behind one gate share their clock path down to it, so a hop between them keeps its
+# hold slack, and a hop between gates does not.
 set leaves {}
 set leaf_clock {}
 set flop_count 0
@@ -96,12 +116,12 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock [clock_port_of [$inst findITerm CLK]]
     if {$clock ni {clk_core clk_cfg}} { error "scan order: [$inst getName] has no clock port" }
-    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set leaf [clock_group [$inst findITerm CLK]]
     dict lappend leaves $leaf $inst
     dict set leaf_clock $leaf $clock
     incr flop_count
 }
-puts "scan order: $flop_count flops on [dict size $leaves] clock leaves"
+puts "scan order: $flop_count flops in [dict size $leaves] groups by clock gate or leaf"
 
 # Measure each leaf's centre and its clock arrival at the fast corner
 set leaf_data {}
@@ -114,7 +134,15 @@ dict for {leaf flops} $leaves {
         incr sum_y $y
     }
     set count [llength $flops]
-    set arrival [fast_arrival [[lindex $flops 0] getName]/CLK]
+    set arrivals {}
+    set seen {}
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        if {[lsearch -exact $seen $net] >= 0} continue
+        lappend seen $net
+        lappend arrivals [fast_arrival [$inst getName]/CLK]
+    }
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     dict set leaf_data $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $arrival]
 }
 
@@ -242,7 +270,7 @@ dict for {chain groups} $members {
     set clock [dict get $leaf_clock [lindex $path 0 0]]
     set nearest {}
     foreach inst $order {
-        set leaf [[[$inst findITerm CLK] getNet] getName]
+        set leaf [clock_group [$inst findITerm CLK]]
         set gap [expr {abs([lindex [dict get $leaf_data $leaf] 2] - [dict get $mean_arrival $clock])}]
         lappend nearest [list $gap $inst]
     }

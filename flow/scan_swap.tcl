@@ -73,6 +73,37 @@ foreach inst [$block getInsts] {
     $scan setPlacementStatus $status
     incr swapped
 }
+
+# Open every clock gate in scan shift
+# Synthesis ties the test pin of the gates that it adds low. Each one moves to scan_en, so
+# that shift clocks every flop behind a gate, and the tie cell goes once nothing else reads it.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_enable} continue
+    if {$net eq "NULL" || [lindex [driver_of $test_pin] 0] ne "cell" ||
+        ![string match TIELO* [[[lindex [driver_of $test_pin] 1] getMaster] getName]]} {
+        error "scan swap: test pin of [$inst getName] is neither on scan_en nor tied low"
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr opened
+}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "scan swap: $opened clock gates moved to scan_en"
+
 global_connect
 require_supplies $block
 puts "scan swap: $swapped flops now scan flops"

@@ -65,8 +65,15 @@ set ir_drop_budget_pct 2.7
 
 # Placement
 # The lanes and the pivot are held to the strip under the bank wall, widened west and east.
-set place_density 0.65
+# The gated netlist has a fifth fewer cells but more clock and scan wire; at a density of 0.65
+# its trial route overflowed 10,651 tracks beside bank 2 and detailed routing failed there, and
+# 0.58 spreads the cells to 6,082.
+set place_density 0.58
 set channel_open 6.0
+set place_seed 1
+set place_draws 4
+set place_west_unit u_index_unit.
+set place_east_unit u_bank_if.
 set place_padding 1
 set strip_units {lanes pivot}
 set strip_margins {40.0 40.0}
@@ -82,10 +89,11 @@ set clock_max_skew 80
 set clock_max_slew 50
 set clock_cluster_size 20
 set clock_cluster_diameter 30
+set clock_gate_span 30
 set sram_clock_lead 30
 set sram_lead_tolerance 8
 set sram_tap_reserve 15
-set sram_clock_buffer BUFx6f_ASAP7_75t_R
+set sram_clock_gate ICGx5_ASAP7_75t_R
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_step 15
@@ -105,7 +113,14 @@ set route_continuations 3
 # Fill and ECO
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set eco_hold_margin 7
+# Hold margin (ps) at the fast corner on the flow's own extraction. Sign-off's extraction read
+# hold lower by up to 4.9 ps on 98% of the endpoints within 20 ps of the first gated layout, most
+# between registers behind different gates; 10 ps keeps the 5 ps that a top needs.
+set eco_hold_margin 10
+# Setup margin (ps) of the ECO rounds on the flow's own extraction. The gating checks of the
+# control unit's gates lost 29 ps in the route of the recovery's changes, and sign-off asks for
+# 20 ps in func at SS, which it read about 7 ps better than this extraction in release 1.2.
+set eco_setup_margin 15
 # Clock pin slew (ps) at the slow corner, on the flow's extraction, over which a leaf driver gets
 # the next size. Sign-off's extraction reads leaf edges slower: with leaves of 20 sinks, 70 ps here
 # left 54 ps at TT against its 60 ps, and leaves of 30 sinks broke it even with 55 ps here.
