@@ -582,6 +582,20 @@ times their planned size, and they are where area would be taken next.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 39ddc42, with LANES = 2 and an outline of
-223.830 x 140.400 um (31,426 um2). A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 39ddc42 (rtl/ tree ba0ac3bf), with LANES = 2
+and an outline of 223.830 x 140.400 um (31,426 um2). Release 1.3 lifted the
+freeze for clock gating alone and changed the RTL once:
+
+=======  ==============================  ============================================
+Commit   Files                           Change and reason
+=======  ==============================  ============================================
+faefcb1  ldl_sram_256x128.sv,            Each macro's clock passes an ldl_clock_gate
+         ldl_sram_256x64.sv,             opened by ``ce_in`` and by ``scan_en``. The
+         ldl_sram_256x32.sv              macros drew 17.6 mW at their clock pins on
+                                         every edge in release 1.2, while accessed in
+                                         1 to 10% of the cycles.
+=======  ==============================  ============================================
+
+The register gates come from synthesis and change no RTL. The RTL is frozen
+again at commit faefcb1 (rtl/ tree 0e12f50f, ``git rev-parse faefcb1:rtl``).
+A later RTL change needs a reason from a report, a review or a failing test.

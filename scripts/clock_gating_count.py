@@ -15,6 +15,7 @@ CLOCK_BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SYNTHESIZED_GATE = "clockgate$"
+SPLIT = re.compile(r"_split\d+$")
 SYNCHRONIZER = re.compile(r"reset_sync|_sync\b|sync_ff|synchron")
 HISTOGRAM = [(0, 0), (1, 3), (4, 7), (8, 11), (12, 15), (16, 16), (17, 63), (64, 255), (256, None)]
 GATE_MIN_BITS = 4
@@ -760,10 +761,13 @@ def main():
         for name, above in sorted(count.upstream.items()):
             print(f"clock_gating: gate {name} sits behind gate {above}; its flops count as gated")
         if args.record:
+            # Layout splits a gate whose flops spread, and names each copy after it
             differ = [name for name in count.flop_clock if name in record_gate
-                      and record_gate[name] != count.flop_gate.get(name)]
+                      and (record_gate[name] or "") != SPLIT.sub("", count.flop_gate.get(name) or "")]
+            copies = [name for name in count.gate_clock if SPLIT.search(name)]
             print(f"clock_gating: the record agrees on the gate of {len(count.flop_clock) - len(differ)} flops"
-                  f" and differs on {len(differ)}" + (f", such as {differ[0]}" if differ else ""))
+                  f" and differs on {len(differ)}" + (f", such as {differ[0]}" if differ else "")
+                  + f"; {len(copies)} gates are layout copies of {len({SPLIT.sub('', name) for name in copies})}")
 
         if args.draft:
             print("# pattern\treason")

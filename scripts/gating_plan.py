@@ -90,7 +90,7 @@ def read_power(folder):
             changes[pin[:-3]] = float(rate) / CLOCK_HZ
         elif pin.endswith(".CLK") or pin in ("clk_core", "clk_cfg"):
             changes[pin] = (float(rate) / 2, float(duty))
-        elif pin.endswith(".ce_in"):
+        elif pin.endswith(".ce_in") or pin.endswith(".ENA"):
             changes[pin] = float(duty)
     return power, changes
 
@@ -102,6 +102,7 @@ def main():
     parser.add_argument("--previous", required=True, help="folder of the earlier sign-off run")
     parser.add_argument("--gate-power-uw", type=float, default=0.97,
                         help="internal power of a gate at the workload, from the earlier run")
+    parser.add_argument("--measured", help="folder of the sign-off run of the gated layout, to set against the plan")
     args = parser.parse_args()
 
     flops = read_record(args.record)
@@ -182,11 +183,50 @@ def main():
         print("  ".join(c.ljust(w) for c, w in zip(row, widths)))
     print(rule)
 
+    # Set the plan against the gated layout's run
+    if args.measured:
+        after, after_changes = read_power(args.measured)
+        print()
+        header = ("Unit", "Planned saving", "Measured saving", "Duty lower bound", "Enable high")
+        rows = []
+        planned_total = measured_total = 0.0
+        for name in sorted(units, key=lambda n: -units[n]["flops"]):
+            unit = units[name]
+            if not unit["gates"] or unit.get("already"):
+                continue
+            members = [m for gate in unit["gates"] for m in groups[gate]]
+            before_w = sum(power[m][1] + power[m][2] for m in members)
+            missing_after = [m for m in members if m not in after]
+            if missing_after:
+                fail(f"{len(missing_after)} gated flops of {name} are missing in {args.measured}")
+            gate_cells = [inst for inst, row in after.items()
+                          if row[0].startswith("ICG") and inst.startswith(name + ".")]
+            after_w = sum(after[m][1] + after[m][2] for m in members) + sum(after[g][1] + after[g][2] for g in gate_cells)
+            enables = [after_changes[f"{g}.ENA"] for g in gate_cells if f"{g}.ENA" in after_changes]
+            if not enables:
+                fail(f"no enable activity for the gates of {name} in {args.measured}")
+            measured = before_w - after_w
+            planned_total += unit["saving"]
+            measured_total += measured
+            rows.append((name, f"{1e3 * unit['saving']:.2f} mW", f"{1e3 * measured:.2f} mW",
+                         f"{100 * statistics.median(unit['duties']):.1f}%",
+                         f"{100 * statistics.median(enables):.1f}%"))
+        rows.append(("total", f"{1e3 * planned_total:.2f} mW", f"{1e3 * measured_total:.2f} mW", "", ""))
+        widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+        rule = "  ".join("=" * w for w in widths)
+        print("The measured saving counts the flops and their gates, copies included, and not the tree.")
+        print(rule)
+        print("  ".join(h.ljust(w) for h, w in zip(header, widths)))
+        print(rule)
+        for row in rows:
+            print("  ".join(c.ljust(w) for c, w in zip(row, widths)))
+        print(rule)
+
     # Estimate the macros' gates
     # A macro draws its clock pin energy on every edge, so its gate saves that share of the cycles
     # in which ce_in was low.
     print()
-    header = ("Macro", "Cell", "ce_in high", "1.2 internal", "Saving")
+    header = ("Macro", "Cell", "ce_in high", "1.2 internal", "Saving") + (("Measured internal",) if args.measured else ())
     rows = []
     total = 0.0
     for instance, (cell, internal, _switching) in sorted(power.items()):
@@ -197,10 +237,15 @@ def main():
             fail(f"no activity of {instance}.ce_in")
         saving = internal * (1.0 - duty) - args.gate_power_uw * 1e-6 - GATE_CLOCK_PIN_F * pin_watts
         total += saving
-        rows.append((instance, cell, f"{100 * duty:.1f}%", f"{1e3 * internal:.2f} mW", f"{1e3 * saving:.2f} mW"))
+        row = [instance, cell, f"{100 * duty:.1f}%", f"{1e3 * internal:.2f} mW", f"{1e3 * saving:.2f} mW"]
+        if args.measured:
+            if instance not in after:
+                fail(f"no power of {instance} in {args.measured}")
+            row.append(f"{1e3 * after[instance][1]:.2f} mW")
+        rows.append(tuple(row))
     if len(rows) != 7:
         fail(f"{len(rows)} macros in the earlier run, expected 7")
-    rows.append(("total", "", "", "", f"{1e3 * total:.2f} mW"))
+    rows.append(("total", "", "", "", f"{1e3 * total:.2f} mW") + (("",) if args.measured else ()))
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     print(rule)

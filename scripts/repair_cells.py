@@ -107,6 +107,8 @@ def read_def(path):
 def kind_of(name, master=""):
     if name.endswith("_clock_buffer"):
         return "clock tree"
+    if master.startswith("ICG") and re.search(r"_split\d+$", name):
+        return "clock gate copy"
     if master.startswith("TIE"):
         return "tie cell"
     for prefix, kind in KINDS:
