@@ -70,7 +70,7 @@ foreach gate [$block getInsts] {
         } else {
             set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split$index]
             foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-            set net [odb::dbNet_create $block [$gate getName]_split$index]
+            set net [odb::dbNet_create $block [$gate getName]_split${index}_clock]
             [$copy findITerm GCLK] connect $net
             foreach point $part {
                 set iterm [lindex $point 0]
