@@ -98,6 +98,29 @@ if {$rerouted} {
     if {[sta::worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
     }
+
+    # Lay out again the wires of the nets whose loads still see too slow an edge
+    # A wire that detailed routing led around a bank wall can carry twice the load that the
+    # repair's estimate gives it, and no buffer fits over the banks. Its route is taken up, so
+    # that the incremental routes lay it anew through the channels as they stand now.
+    with_output_to_variable limits {report_check_types -max_slew -violators}
+    set taken_up 0
+    foreach line [split $limits "\n"] {
+        if {![regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
+        if {$inst eq "NULL"} { set inst [$block findInst $name] }
+        if {$inst eq "NULL"} { error "eco: no instance $name" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr taken_up
+            }
+        }
+    }
+    puts "eco: wires of $taken_up nets into pins over the slew limit taken up"
     set locked {}
     dict for {name master} $before {
         set inst [$block findInst $name]
