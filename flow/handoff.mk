@@ -1,7 +1,7 @@
 # Hand-off views of the final layout
 
 .PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without scan-diagnosis power-breakdown \
-    gating-plan
+    gating-plan pins-table
 
 # Name the build files by their full paths as prerequisites, which no rule makes, so that
 # these views follow a finished flow run but never start one. A missing file stops make.
@@ -85,6 +85,10 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --
 power-breakdown: scripts/power_breakdown.py scripts/repair_cells.py
 	$(POWER_BREAKDOWN) --plant
 	$(POWER_BREAKDOWN) --report $(POWER_REPORT)
+
+# Frozen pin table of the pin stage, written once from the abstract of release 1.2
+pins-table:
+	python3 scripts/freeze_pins.py --commit 3529b03 --out flow/pins_frozen.tsv
 
 # Clock gating plan: the synthesized gates by unit, with the saving estimated from the activity
 # and instance power of an earlier sign-off run of the ungated design (GATING_BASE), whose

@@ -54,45 +54,33 @@ foreach in_name $descriptor_in {
     incr bit
 }
 
-# Find the wall from the banks
-set wall_west $die_width
-set wall_east 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        set box [$inst getBBox]
-        set wall_west [expr {min($wall_west, [$box xMin] / double($dbu))}]
-        set wall_east [expr {max($wall_east, [$box xMax] / double($dbu))}]
-    }
+# Place the other pins where the released abstract has them
+# The pins were placed once by the pin placer in their edge regions, ingress west and egress east
+# of the bank wall on the north edge, configuration, clocks, resets and scan on the south edge,
+# clear of the M5 straps. The placer follows the netlist, so they are frozen in a table written
+# from the abstract of release 1.2 (scripts/freeze_pins.py), and each pin is placed from it.
+set table [open flow/pins_frozen.tsv]
+set placed 0
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer xlo ylo xhi yhi
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: no port $name in the netlist" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $xlo $ylo $xhi $yhi] {
+        expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus PLACED
+    incr placed
 }
-
-# Put both streams on the north edge, ingress west of the wall and egress east of it
-set ingress [get_ports {s_axis_*}]
-set egress [get_ports {m_axis_*}]
-set_io_pin_constraint -pin_names $ingress -region [format "top:%.3f-%.3f" 0 $wall_west]
-set_io_pin_constraint -pin_names $egress -region [format "top:%.3f-%.3f" $wall_east $die_width]
-
-# Put configuration, clocks, resets and scan on the south edge
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {s_axil_* irq}] \
-    -region [format "bottom:%.3f-%.3f" 0 [expr {$south_cfg_end * $die_width}]]
-set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg_n}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$middle - $south_clock_half}] [expr {$middle + $south_clock_half}]]
-lassign $south_scan scan_start scan_end
-set_io_pin_constraint -pin_names [get_ports {scan_*}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$scan_start * $die_width}] [expr {$scan_end * $die_width}]]
-# Keep the north and south pins off the M5 straps
-# Each strap lands on the edge rows with a via stack through M3, which a pin there would short.
-lassign $m5_strap width pitch offset
-set excluded {}
-for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch / 2}]} {
-    set low [expr {max(0.0, $x - $width / 2 - $strap_clearance)}]
-    set high [expr {min($die_width, $x + $width / 2 + $strap_clearance)}]
-    foreach edge {top bottom} {
-        lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $low $high]
-    }
-}
-place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -exclude left:* -exclude right:* \
-    {*}$excluded -min_distance $pin_spacing -min_distance_in_tracks
+close $table
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $unplaced] > 0} { error "pins: [llength $unplaced] ports not in the table, such as [lindex $unplaced 0]" }
+puts "pins: $placed pins placed from the frozen table"
 
 write_db $stage_out.odb
 write_def $stage_out.def
