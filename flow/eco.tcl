@@ -121,6 +121,28 @@ if {$rerouted} {
         }
     }
     puts "eco: wires of $taken_up nets into pins over the slew limit taken up"
+
+    # Lay out again the long wires of the paths under the setup margin
+    # Each wire whose delay on such a path exceeds eco_wire_delay was led around a macro or a
+    # crowded channel by an earlier route.
+    set detours 0
+    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count $eco_wire_paths -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property [lindex $previous 0] direction] eq "output"
+                && $arrival - [lindex $previous 1] > $eco_wire_delay} {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr detours
+                }
+            }
+            set previous [list $pin $arrival]
+        }
+    }
+    puts "eco: wires of $detours nets with a delay over $eco_wire_delay ps on late paths taken up"
     set locked {}
     dict for {name master} $before {
         set inst [$block findInst $name]

@@ -14,9 +14,9 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(FILE_LIST))
 STAGES = 1_floorplan:floorplan 2_macros:macros 3_pins:pins 4_taps:taps 5_pdn:pdn \
          6_scan_swap:scan_swap 7_vt_plan:vt_plan 8_place:place 9_scan_stitch:scan_stitch 10_repair:repair \
          11_detail:detail 12_cts:cts 13_scan_order:scan_order 14_global_route:global_route \
-         15_detail_route:detail_route 16_fill:finish 17_eco:eco 18_eco:eco 19_ports:ports 20_recover:recover 21_eco:eco 22_eco:eco
+         15_detail_route:detail_route 16_fill:finish 17_eco:eco 18_eco:eco 19_ports:ports 20_recover:recover 21_eco:eco 22_eco:eco 23_eco:eco
 STITCHED = $(FLOW_DIR)/9_scan_stitch
-FINAL = $(FLOW_DIR)/22_eco
+FINAL = $(FLOW_DIR)/23_eco
 
 # Longest run of one stage, in seconds, after which it counts as failed
 STAGE_TIMEOUT = 7200

@@ -121,6 +121,9 @@ set eco_hold_margin 10
 # control unit's gates lost 29 ps in the route of the recovery's changes, and sign-off asks for
 # 20 ps in func at SS, which it read about 7 ps better than this extraction in release 1.2.
 set eco_setup_margin 15
+# A wire on a path under that margin whose delay at SS exceeds this (ps) is routed again.
+set eco_wire_delay 40
+set eco_wire_paths 500
 # Clock pin slew (ps) at the slow corner, on the flow's extraction, over which a leaf driver gets
 # the next size. Sign-off's extraction reads leaf edges slower: with leaves of 20 sinks, 70 ps here
 # left 54 ps at TT against its 60 ps, and leaves of 30 sinks broke it even with 55 ps here.
