@@ -413,3 +413,107 @@ These came from the sign-off runs of the routed layout, after the RTL freeze.
        of gates; the integration notes ask the top to time those paths flat.
        A wider ECO margin on paths between the two gates would give more.
      - Sign-off slack, hold/func/FF (runs/recovery-1.2.rst).
+
+Findings of the clock-gating work
+---------------------------------
+
+These came from the release 1.2 sign-off run and from the layouts of release
+1.3 (runs/power-1.3.rst). The RTL freeze was lifted for clock gating alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Each SRAM macro drew 2.51 mW at its clock pin (1.345 pJ an edge, on
+       every edge), 17.6 mW for the seven, while its ``ce_in`` was high in
+       1.1 to 10.3% of the cycles at the workload.
+     - high
+     - Each wrapper clocks its macro through an ldl_clock_gate opened by
+       ``ce_in`` and by ``scan_en`` (commit faefcb1). Layout sizes the gate
+       to ICGx5 and hangs it on an early tap.
+     - Sign-off power, macros by instance in ``make power-breakdown``; the
+       bench and both equivalence checks.
+   * - G2
+     - 12,240 of the 14,827 flops loaded through an enable multiplexer and
+       drew 13.1 mW of the 16.9 mW in registers, while their outputs changed
+       in about 1% of the cycles. Synthesis kept every register with its
+       enable cells and barred clock gates.
+     - high
+     - Synthesis gates every enable group of four bits or more with an RVT
+       ICGx4 (804 gates, up to 16 flops each). Layout moves their test pins
+       from a tie cell to ``scan_en``.
+     - Own check clock_gating (82.5% of the flops behind a gate, fails on a
+       gate taken out); sign-off equiv and rtl.
+   * - G3
+     - tests/reset read ``core_since`` at the same rising edge at which
+       another block incremented it, so the first-beat window rested on the
+       simulator's order, and release 1.2 had moved it from >= to > instead.
+     - medium
+     - One block counts the edges and checks the beat, with the egress wire
+       kept from the falling edge before. The plan states the edge of the
+       first beat after a core reset, and the test checks that edge exactly.
+     - Own checks reset_rtl and reset_netlist. A copy of the RTL that offers
+       a beat in core reset fails all five runs.
+   * - G4
+     - The gate of the egress block-done slot takes its enable from
+       ``m_axis_tready``, which arrives 480 ps into the cycle, and missed
+       setup by 89 ps at sign-off on the first gated layout.
+     - high
+     - The slot keeps its multiplexer (``-except`` in synthesis).
+     - Sign-off slack, gating checks at SS.
+   * - G5
+     - An ICGx1 in front of a macro's 25 fF clock pin gave a 387 ps edge at
+       SS, over the 320 ps limit.
+     - medium
+     - Layout swaps each SRAM gate to ICGx5 and puts the SRAM delay buffers
+       ahead of the gate, so that the gate stands at the pin.
+     - Sign-off electrical.
+   * - G6
+     - A gate's 16 flops lay up to 240 um apart, so the tree behind the gate
+       clocked it about 200 ps ahead of them, which its enable lost, and the
+       clock wire grew from 27 to 73 mm. The trial route overflowed 10,651
+       tracks beside bank 2 and detailed routing ended with 492 violations.
+     - high
+     - Each gate whose flops span more than a leaf cluster (30 um) is split
+       into copies beside its flops, placement runs at a density of 0.58,
+       and the chains are ordered by gate and then leaf.
+     - Detailed route of the final layout, no violation.
+   * - G7
+     - Leaving 62 more control bits ungated made the placer put the index
+       unit east of the bank interface in every draw, and about 2,000 wires
+       then crossed the bank wall: 17,104 tracks of overflow and a detailed
+       route that stopped at 180 violations.
+     - high
+     - The control bits stay gated, the ECO rounds keep 15 ps of setup for
+       their gating checks, and the placement stage stops if the index unit
+       lands east of the bank interface after four draws.
+     - The placement stage's check; detailed route of the final layout.
+   * - G8
+     - A split gate's copy and its clock net had one name. Sign-off's
+       netlist reader stopped on it (power and ir could not run), and its
+       timing read the net without wire and missed hold by 2.5 ps on a scan
+       path that the flow timed at +14.5 ps.
+     - high
+     - The copy's net is named apart from the copy.
+     - Sign-off power, ir and slack on the final layout.
+   * - G9
+     - Sign-off's extraction read hold lower than the flow's by up to 4.9 ps
+       on 98% of the endpoints within 20 ps, most between registers behind
+       different gates, so a 7 ps margin left 3.6 ps at FF.
+     - medium
+     - The ECO rounds hold 10 ps against the flow's extraction.
+     - Sign-off slack, hold/func/FF and hold/shift/FF.
+   * - G10
+     - A repair buffer's input wire was led around the bank wall by detailed
+       routing, 52 fF and a 326 ps edge at SS, which repair could not buffer
+       over the banks.
+     - medium
+     - The ECO rounds take up the wires of nets into pins still over the
+       slew limit and route them again, and a fourth round ends the flow.
+     - Sign-off electrical.

@@ -311,7 +311,7 @@ enable on ``scan_en``.
 Vt plan
 -------
 
-Flops, clock buffers, hold buffers and the units off the critical list
+Flops, clock gates, clock buffers, hold buffers and the units off the critical list
 (index, control, ingress, egress, CSRs, descriptor pipe) are RVT. Synthesis
 may use LVT in the lanes, the pivot and the bank interface. SLVT is used only
 where repair of the critical paths (FMA multiply, alignment and
@@ -446,16 +446,22 @@ Clock tree
 
 ``clk_core`` enters at the south edge's centre and is built as one tree with
 a BUFx24 root, buffers from BUFx4 to BUFx16f, a skew target of 80 ps and a
-slew target of 50 ps. The two descriptor clock gates have their own branches.
+slew target of 50 ps. The tree builder takes each clock gate as a sink with
+the delay of the branch behind it, so a gate is clocked ahead of its flops by
+that delay and its own. Before the tree is built, each gate whose flops span
+more than a leaf cluster (30 um) is split into copies beside its flops, on the
+same enable, test pin and clock, so that few gates need a branch behind them
+and their enables keep most of the cycle (Clock gating).
 ``clk_cfg`` is built alone and then padded at its root until its mean
 insertion delay matches that of ``clk_core``, since both clocks rise together
 at the pins.
 
 The SRAMs are clocked ahead of the registers, so that their inputs need no
 hold buffers and their read data has more of the cycle. The tree stage takes
-each SRAM's clock pin off the tree and hangs it, through a buffer of its own,
-on the nearest tree buffer that leads the registers' mean arrival by about
-30 ps at FF. Its window of 22 to 38 ps was a first aim and not a need. The lead
+each SRAM's clock gate off the tree, sizes it to ICGx5 for the macro's 25 fF
+clock pin, moves it beside that pin and hangs it on the nearest tree buffer
+that leads the registers' mean arrival by about 30 ps at FF, with any delay
+buffers ahead of the gate. Its window of 22 to 38 ps was a first aim and not a need. The lead
 that the design needs follows from the slack at the SRAM pins, which changes
 one for one with the lead: hold into the SRAM gains, and setup into it and
 hold out of it lose. On the extracted final layout (runs/route-2.rst) the
