@@ -42,6 +42,22 @@ proc split_group {points limit} {
     set half [expr {[llength $sorted] / 2}]
     concat [split_group [lrange $sorted 0 $half-1] $limit] [split_group [lrange $sorted $half end] $limit]
 }
+# Name the side of each macro on which a point lies, where it lies beside the macro
+# Two flops on either side of a macro are never one part, since the wire between them would
+# be led around it: one copy led 178 um of wire round bank 3 to clock a flop 20 um away.
+set macro_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc macro_side {x y boxes} {
+    set side {}
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        lappend side [expr {$y < $y_low || $y > $y_high ? "-" : $x < $x_low ? "w" : "e"}]
+    }
+    join $side ,
+}
 set span_limit [expr {round($clock_gate_span * $dbu)}]
 set copies 0
 set split 0
@@ -56,7 +72,14 @@ foreach gate [$block getInsts] {
         lassign [$iterm getAvgXY] - x y
         lappend points [list $iterm $x $y]
     }
-    set parts [split_group $points $span_limit]
+    set sides {}
+    foreach point $points {
+        dict lappend sides [macro_side [lindex $point 1] [lindex $point 2] $macro_boxes] $point
+    }
+    set parts {}
+    dict for {side members} $sides {
+        lappend parts {*}[split_group $members $span_limit]
+    }
     if {[llength $parts] < 2} continue
     incr split
     set index 0
@@ -221,6 +244,71 @@ for {set step 0} {$step < 40} {incr step} {
 }
 puts [format "cts: clk_cfg mean arrival %.1f ps, clk_core %.1f ps at the slow corner" \
           [mean_clock_arrival clk_cfg slow] $core_arrival]
+
+# Clock the gates of late port registers from an earlier tap
+# Sign-off holds each register at a port within 5% of the period of its clock's mean arrival. A
+# gate adds its own delay to its flops, so a gate whose flops include a port register and come
+# later than the mean by more than port_clock_late is fed from the nearest tree buffer that
+# arrives earlier by that excess at the slow corner.
+proc through_buffers {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set source ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set source [$other getInst] }
+        }
+        if {$source eq "" || ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} { return $source }
+        set net [[$source findITerm A] getNet]
+    }
+    return ""
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set register [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$register getMaster] getName]]} {
+            set register [through_buffers [$register findITerm A]]
+        }
+        if {$register ne "" && [string match SDF* [[$register getMaster] getName]]} { dict set port_registers [$register getName] 1 }
+    }
+}
+set core_mean [mean_clock_arrival clk_core slow]
+set taps {}
+dict for {name entry} [tree_nets $block clk_core] {
+    lassign $entry net driver loads
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend taps [list $driver $net [arrival_at [$driver getName]/Y slow]]
+}
+set moved_gates 0
+dict for {name -} $port_registers {
+    set gate [through_buffers [[$block findInst $name] findITerm CLK]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set late [expr {[arrival_at $name/CLK slow] - $core_mean - $port_clock_late}]
+    if {$late <= 0} continue
+    set gate_arrival [arrival_at [$gate getName]/CLK slow]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_distance inf
+    foreach tap $taps {
+        lassign $tap driver net arrival
+        if {$arrival > $gate_arrival - $late || $arrival < $gate_arrival - 2 * $late - $port_clock_late} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    incr moved_gates
+}
+puts "cts: [dict size $port_registers] output port registers, $moved_gates of their gates fed from an earlier tap"
 
 # Read the constraints again with the tree in place
 read_constraints $::env(SDC)

@@ -97,6 +97,9 @@ set sram_clock_gate ICGx5_ASAP7_75t_R
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_step 15
+# Lateness (ps) over the mean clock arrival at SS past which a port register's gate takes an
+# earlier tap; sign-off allows 53.6 ps, and the routed tree read up to 12 ps later than this stage.
+set port_clock_late 20
 
 # Repair
 # Before routing, hold is repaired only where it misses on the estimated wires. The clock gap
