@@ -57,6 +57,60 @@ body = text[header_end:]
 body, count = re.subn(r"^\s*output\s+\[7:0\]\s+scan_out\s*;", " wire [7:0] scan_out;", body, count=1, flags=re.M)
 if count != 1 or "scan_out" in header:
     sys.exit("equiv: could not take scan_out off the netlist")
+
+# Fold each layout copy of a clock gate back into its gate
+# Layout splits a gate whose flops spread and names each copy NAME_splitN. The hints know only
+# the gate, so the copy's flops are moved to it once the copy is shown to take its enable, test
+# pin and clock from the same nets as the gate, through buffers and inverter pairs alone.
+def name_of(token):
+    token = token.strip()
+    return token[1:] if token.startswith("\\") else token
+
+cells = {}
+for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.S | re.M):
+    pins = {pin: name_of(net) for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3))}
+    cells[name_of(match.group(2))] = (match.group(1), pins, match.start(), match.end())
+driver = {}
+for name, (cell, pins, _, _) in cells.items():
+    for pin in ("Y", "GCLK", "QN", "Q"):
+        if pin in pins:
+            driver[pins[pin]] = (name, cell, pins)
+
+def source(net):
+    flips = 0
+    for _ in range(64):
+        found = driver.get(net)
+        if found is None or not re.match(r"(BUF|INV|HB)", found[1]):
+            return net, flips % 2
+        flips += found[1].startswith("INV")
+        net = found[2]["A"]
+    sys.exit(f"equiv: buffer chain too long at {net}")
+
+folds = []
+for name, (cell, pins, start, end) in cells.items():
+    found = re.fullmatch(r"(.*)_split\d+", name)
+    if not found or not cell.startswith("ICG"):
+        continue
+    gate = cells.get(found.group(1))
+    if gate is None:
+        sys.exit(f"equiv: clock gate copy {name} has no gate {found.group(1)}")
+    for pin in ("ENA", "SE", "CLK"):
+        if source(pins[pin]) != source(gate[1][pin]):
+            sys.exit(f"equiv: {name}/{pin} is not driven as {found.group(1)}/{pin}")
+    folds.append((start, end, pins["GCLK"], gate[1]["GCLK"]))
+for start, end, _, _ in sorted(folds, reverse=True):
+    body = body[:start] + body[end:]
+renamed = {copy_net: gate_net for _, _, copy_net, gate_net in folds}
+
+def rename(match):
+    net = name_of(match.group(1))
+    if net not in renamed:
+        return match.group(0)
+    target = renamed[net]
+    return "(" + (target if re.fullmatch(r"[A-Za-z_]\w*", target) else "\\" + target + " ") + ")"
+
+body = re.sub(r"\(\s*(\\\S+\s|[^()\s]+)\s*\)", rename, body)
+print(f"equiv: {len(folds)} layout copies of clock gates folded into their gates")
 open(sys.argv[2], "w").write(header + body)
 PYTHON
 cp -r "$root/$stages" in/stages
