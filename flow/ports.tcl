@@ -177,6 +177,10 @@ proc macro_beside {bterm} {
     return {}
 }
 set inset [expr {round($port_buffer_inset * $dbu)}]
+# Space the wire of a port that runs beside a macro
+# Its whole length lies between the pin and the macro's far edge, so at twice the spacing of
+# its layers it couples less to its neighbours and stays under the 5 fF that a top allows.
+create_ndr -name port_spacing -spacing *2
 foreach bterm $long_ports {
     set net [$bterm getNet]
     set name [$bterm getName]
@@ -207,6 +211,7 @@ foreach bterm $long_ports {
                   -buffer_name port_buffer -net_name port_net]
     set inst [$block findInst [get_full_name $inst]]
     lappend port_buffers $inst
+    assign_ndr -ndr port_spacing -net [$net getName]
     foreach size $port_buffer_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
         set slew [get_property [get_pins [$inst getName]/Y] slew_max]
