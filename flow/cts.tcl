@@ -245,7 +245,7 @@ for {set step 0} {$step < 40} {incr step} {
 puts [format "cts: clk_cfg mean arrival %.1f ps, clk_core %.1f ps at the slow corner" \
           [mean_clock_arrival clk_cfg slow] $core_arrival]
 
-# Clock the gates of late port registers from an earlier tap
+# Clock the gates of late clk_core port registers from an earlier tap
 # Sign-off holds each register at a port within 5% of the period of its clock's mean arrival. A
 # gate adds its own delay to its flops, so a gate whose flops include a port register and come
 # later than the mean by more than port_clock_late is fed from the nearest tree buffer that
@@ -275,8 +275,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 set core_mean [mean_clock_arrival clk_core slow]
+set core_nets [tree_nets $block clk_core]
 set taps {}
-dict for {name entry} [tree_nets $block clk_core] {
+dict for {name entry} $core_nets {
     lassign $entry net driver loads
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     lappend taps [list $driver $net [arrival_at [$driver getName]/Y slow]]
@@ -285,6 +286,7 @@ set moved_gates 0
 dict for {name -} $port_registers {
     set gate [through_buffers [[$block findInst $name] findITerm CLK]]
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![dict exists $core_nets [[[$gate findITerm CLK] getNet] getName]]} continue
     set late [expr {[arrival_at $name/CLK slow] - $core_mean - $port_clock_late}]
     if {$late <= 0} continue
     set gate_arrival [arrival_at [$gate getName]/CLK slow]
