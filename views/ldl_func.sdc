@@ -42,11 +42,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_lane0.acc[0][13][16]$_DFFE_PP_/CLK (clk_core), u_csr.job_live[2]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_pivot.column_words[220]$_DFF_P_/CLK (clk_core), u_csr.stopped_valid$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_pivot.values[16][29]$_DFFE_PP_/CLK (clk_core), u_csr.job_tag[1]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_ctrl.copy_hold[54]$_DFFE_PP_/CLK (clk_core), u_csr.job_stage[8]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 398.7 early 338.9} clk_cfg {late 424.8 early 374.3}}
-    FF {clk_core {late 236.7 early 202.7} clk_cfg {late 229.1 early 201.2}}
+    SS {clk_core {late 409.2 early 349.7} clk_cfg {late 430.9 early 377.4}}
+    FF {clk_core {late 240.3 early 207.1} clk_cfg {late 237.3 early 207.9}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
