@@ -80,9 +80,9 @@ def source(net):
     flips = 0
     for _ in range(64):
         found = driver.get(net)
-        if found is None or not re.match(r"(BUF|INV|HB)", found[1]):
+        if found is None or not re.match(r"(BUF|INV|HB|CKINV)", found[1]):
             return net, flips % 2
-        flips += found[1].startswith("INV")
+        flips += found[1].startswith(("INV", "CKINV"))
         net = found[2]["A"]
     sys.exit(f"equiv: buffer chain too long at {net}")
 
