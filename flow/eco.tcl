@@ -22,6 +22,7 @@ puts [format "eco: worst setup slack %.1f ps, hold %.1f ps, %d pins over a slew 
 # and the tree builder eased its aim where rows were full.
 set clock_pin_slew $eco_clock_pin_slew
 set clock_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set_max_transition $clock_pin_slew -clock_path [all_clocks]
 with_output_to_variable clock_limits {report_check_types -max_slew -violators}
 set slow_drivers {}
@@ -34,7 +35,7 @@ foreach line [split $clock_limits "\n"] {
         if {[$iterm isOutputSignal]} { dict set slow_drivers [[$iterm getInst] getName] 1 }
     }
 }
-puts "eco: [dict size $slow_drivers] clock buffers drive register pins slower than $clock_pin_slew ps"
+puts "eco: [dict size $slow_drivers] clock buffers and gates drive register pins slower than $clock_pin_slew ps"
 set_max_transition 320 -clock_path [all_clocks]
 
 # Repair what misses, moving only the cells that change
@@ -77,12 +78,15 @@ if {$rerouted} {
     }
     puts "eco: [llength $surplus_removed] surplus hold buffers removed from paths that missed setup"
 
-    # Give each slow clock buffer the next size up
+    # Give each slow clock buffer or clock gate the next size up
+    # A gate copy drives its flops itself, and sign-off read up to 66 ps at their pins at TT.
     dict for {name -} $slow_drivers {
         set inst [$block findInst $name]
-        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-        if {$size >= 0 && $size + 1 < [llength $clock_sizes]} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        foreach sizes [list $clock_sizes $clock_gate_sizes] {
+            set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$size >= 0 && $size + 1 < [llength $sizes]} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+            }
         }
     }
 
