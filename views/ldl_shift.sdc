@@ -39,11 +39,11 @@ set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_pivot.values[16][29]$_DFFE_PP_/CLK (clk_core), u_csr.job_tag[1]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_ctrl.copy_hold[54]$_DFFE_PP_/CLK (clk_core), u_csr.job_stage[8]$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_lane1.acc[1][0][7]$_DFFE_PP_/CLK (clk_core), u_csr.job_tag[1]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_ctrl.data[47]$_DFF_P_/CLK (clk_core), u_csr.job_stage[8]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 409.2 early 349.7} clk_cfg {late 430.9 early 377.4}}
-    FF {clk_core {late 240.3 early 207.1} clk_cfg {late 237.3 early 207.9}}
+    SS {clk_core {late 408.8 early 348.6} clk_cfg {late 431.0 early 377.5}}
+    FF {clk_core {late 240.0 early 206.2} clk_cfg {late 237.3 early 208.0}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
