@@ -61,6 +61,7 @@ proc macro_side {x y boxes} {
 set span_limit [expr {round($clock_gate_span * $dbu)}]
 set copies 0
 set split 0
+set kept_beside 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set output [[$gate findITerm GCLK] getNet]
@@ -80,7 +81,17 @@ foreach gate [$block getInsts] {
     dict for {side members} $sides {
         lappend parts {*}[split_group $members $span_limit]
     }
-    if {[llength $parts] < 2} continue
+    if {[llength $points] == 0} continue
+
+    # Move a gate that keeps all its flops beside them
+    if {[llength $parts] < 2} {
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        incr kept_beside
+        continue
+    }
     incr split
     set index 0
     foreach part $parts {
@@ -110,7 +121,7 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 require_legal_placement
-puts "cts: $split clock gates split, $copies copies beside their flops"
+puts "cts: $split clock gates split, $copies copies beside their flops, $kept_beside gates moved beside theirs"
 
 # Build both trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -178,8 +178,9 @@ proc macro_beside {bterm} {
 }
 set inset [expr {round($port_buffer_inset * $dbu)}]
 # Space the wire of a port that runs beside a macro
-# Its whole length lies between the pin and the macro's far edge, so at twice the spacing of
-# its layers it couples less to its neighbours and stays under the 5 fF that a top allows.
+# Its whole length lies between the pin and the macro's far edge, so at twice the spacing of its
+# layers it couples less to its neighbours. Where a gap between two macros leaves no room, the
+# router tapers the rule to the layers' own spacing.
 create_ndr -name port_spacing -spacing *2
 foreach bterm $long_ports {
     set net [$bterm getNet]
