@@ -42,11 +42,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_lane1.acc[1][0][7]$_DFFE_PP_/CLK (clk_core), u_csr.job_tag[1]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_ctrl.data[47]$_DFF_P_/CLK (clk_core), u_csr.job_stage[8]$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_bank_if.xs[0][4][6]$_DFFE_PP_/CLK (clk_core), u_csr.aw_addr[3]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_bank_if.colbuf[1][88]$_DFFE_PP_/CLK (clk_core), u_csr.job_live[7]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 408.8 early 348.6} clk_cfg {late 431.0 early 377.5}}
-    FF {clk_core {late 240.0 early 206.2} clk_cfg {late 237.3 early 208.0}}
+    SS {clk_core {late 410.7 early 351.6} clk_cfg {late 414.6 early 363.2}}
+    FF {clk_core {late 244.3 early 211.3} clk_cfg {late 224.6 early 197.7}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
