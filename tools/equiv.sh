@@ -48,7 +48,7 @@ gatesyn ref --top ldl "${box_libs[@]}" --remove-port scan_out --findings in/ref.
 # Copy the netlist with scan_out turned into a wire
 echo "equiv: netlist $netlist"
 python3 - "$root/$netlist" in/net.v <<'PYTHON'
-import re, sys
+import itertools, re, sys
 text = open(sys.argv[1]).read()
 header_end = text.index(");") + 2
 header = re.sub(r",\s*scan_out\b", "", text[:header_end])
@@ -86,6 +86,28 @@ def source(net):
         net = found[2]["A"]
     sys.exit(f"equiv: buffer chain too long at {net}")
 
+# Repair copies the logic in front of a copy's enable too, so two nets count as alike where
+# their sources, past buffers and inverter pairs, are one net, or cells of one function whose
+# inputs are alike in turn, a few levels deep.
+def function(cell):
+    return re.sub(r"x\d+\w*_ASAP7_75t_\w+$", "", cell)
+
+def alike(first, second, depth):
+    (first, first_flips), (second, second_flips) = source(first), source(second)
+    if first_flips != second_flips:
+        return False
+    if first == second:
+        return True
+    a, b = driver.get(first), driver.get(second)
+    if depth == 0 or a is None or b is None or function(a[1]) != function(b[1]) or function(a[1]).startswith(("DFF", "SDF", "ICG")):
+        return False
+    inputs = sorted(pin for pin in a[2] if pin not in ("Y", "QN", "Q", "GCLK"))
+    if inputs != sorted(pin for pin in b[2] if pin not in ("Y", "QN", "Q", "GCLK")):
+        return False
+    # The inputs of a symmetric gate may be swapped
+    orders = itertools.permutations(inputs) if re.fullmatch(r"(N?AND|N?OR|XN?OR)\d", function(a[1])) else [inputs]
+    return any(all(alike(a[2][pin], b[2][other], depth - 1) for pin, other in zip(inputs, order)) for order in orders)
+
 folds = []
 for name, (cell, pins, start, end) in cells.items():
     found = re.fullmatch(r"(.*)_split\d+", name)
@@ -95,7 +117,7 @@ for name, (cell, pins, start, end) in cells.items():
     if gate is None:
         sys.exit(f"equiv: clock gate copy {name} has no gate {found.group(1)}")
     for pin in ("ENA", "SE", "CLK"):
-        if source(pins[pin]) != source(gate[1][pin]):
+        if not alike(pins[pin], gate[1][pin], 4):
             sys.exit(f"equiv: {name}/{pin} is not driven as {found.group(1)}/{pin}")
     folds.append((start, end, pins["GCLK"], gate[1]["GCLK"]))
 for start, end, _, _ in sorted(folds, reverse=True):
