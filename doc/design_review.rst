@@ -517,3 +517,31 @@ These came from the release 1.2 sign-off run and from the layouts of release
      - The ECO rounds take up the wires of nets into pins still over the
        slew limit and route them again, and a fourth round ends the flow.
      - Sign-off electrical.
+   * - G11
+     - The pin placer follows the netlist, and on the gated netlist it moved
+       228 of the north and south pins, which the abstract must keep.
+     - high
+     - The pin stage places those pins from a table frozen from the release
+       1.2 abstract (scripts/freeze_pins.py).
+     - views/ldl.lef byte-equal to release 1.2's; the pin order lists the
+       same places.
+   * - G12
+     - The equivalence of the final netlist was left undecided with 2,079
+       registers unpaired, since the layout's gate copies are unknown to the
+       synthesis hints, and repair had copied the logic in front of some
+       copies' enables.
+     - medium
+     - The equivalence script folds each copy into its gate once its enable,
+       test pin and clock are shown to come from the same nets, or from
+       copied cells of the same function.
+     - Own check equiv_final; a copy given another enable is refused.
+   * - G13
+     - A gate that kept all its flops stayed where the placer left it, up to
+       60 um away, and the tree's branch behind it drove 101 um of wire: up
+       to 67 ps at 16 clock pins at TT against 60 ps. Moving the gates and
+       sizing slow gates up left 14 pins at 63.6 ps.
+     - high
+     - Open. Every gate now moves beside its flops and the ECO rounds size
+       slow gates up; the branches behind the lane accumulators' gates need
+       more.
+     - Sign-off clocks, slew at TT (signoff/pending).

@@ -15,8 +15,39 @@ What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
 Unless a figure names another run, it was measured on the layout of release
-1.2 (runs/release-1.2.rst). Measure again on the layout that you receive if it
+1.2 (runs/release-1.2.rst). The gated layout that is to become release 1.3 is
+on main and is not signed off yet (see Changes in release 1.3). Measure again on the layout that you receive if it
 comes from another commit (see Clocks).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 gates the clocks of the block's registers and SRAM macros
+(runs/power-1.3.rst). The RTL changed only in the three SRAM wrappers, and
+synthesis and layout were run again. The layout on main fails sign-off's
+clock pin slew at TT on 14 flops (63.6 ps against 60 ps), so it is not
+released, and the figures below come from its record run. For your top:
+
+- No pin moved or changed layer or size, and views/ldl.lef is byte-equal to
+  1.2's. The pin stage places the pins from a table frozen from the 1.2
+  abstract, so they cannot move with the netlist.
+- Clock gates are RVT ICG cells. Synthesis puts one in front of every enable
+  group of four bits or more, layout copies a gate beside each cluster of its
+  flops, and each SRAM macro is clocked through a gate of its own that opens
+  in a cycle that accesses it. 12,232 (82.5%) of the 14,827 flops are behind a gate.
+- Every gate's test enable is on ``scan_en``, so scan shift clocks every
+  flop, and the SRAM gates open too while ``ce_in`` and ``we_in`` stay low
+  (see Scan).
+- The clock trees are built again and are deeper behind the gates. The
+  insertion delays changed: at SS ``clk_core`` reaches its sinks at 375.6
+  to 593.2 ps (mean 482.7 ps) and ``clk_cfg`` at 473.6 ps on the mean, at FF
+  at 193.0 to 364.4 ps (mean 269.6 ps) and 246.0 ps. The table under Clocks
+  is release 1.2's; the hand-off constraints and Liberty models on main carry
+  the new arrivals.
+- The block draws 43.55 mW at the workload (1.2: 73.17 mW), with the
+  specification's 22.5 mW for the macros. The static drop is 1.22% on VDD and 1.04% on VSS (see
+  Power).
+- Setup at sign-off is +24.9 ps at SS and hold +7.7 ps at FF.
 
 Changes in release 1.2
 ----------------------
@@ -294,13 +325,15 @@ Scan
 ----
 
 Eight scan chains of SDFH flops are stitched after placement and stitched
-again once the clock tree stands: each runs through its clock leaves from the
-latest to the earliest, and within a leaf from flop to nearest flop, with a
-flop of a leaf near the mean arrival at each end.
+again once the clock tree stands: each runs through the groups of flops behind
+one clock gate, or under one leaf where no gate is, from the latest to the
+earliest, and within a group from flop to nearest flop, with a flop near the
+mean arrival at each end.
 Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the ``clk_cfg`` flops,
 and chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The four reset
 synchronizer flops stay out of the chains, and the SRAM wrappers hold the
-macros' enables off while ``scan_en`` is high.
+macros' enables off while ``scan_en`` is high. Every clock gate opens while
+``scan_en`` is high, so shift clocks every flop and every macro.
 
 To shift, run both clock ports at 100 MHz in phase, with ``scan_en`` high and
 both resets held high. Capture runs on the functional clocks with ``scan_en``

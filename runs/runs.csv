@@ -49,3 +49,8 @@ check-1.2b,00c1c84f4048,2,sign-off,39.99,0.00,5.49,0,0,,,clocks slack electrical
 record-1.2a2,00c1c84f4048,2,sign-off,36.94,0.00,3.31,0,0,11462,76850,signoff-run with --record on 43cb8cb (leaves of 20 sinks): SIGNOFF PASS; port-wires missed scan_in[0] 9.2 fF
 record-1.2,00c1c84f4048,2,sign-off,36.93,0.00,5.23,0,0,11462,76851,signoff-run with --record on 8180657: SIGNOFF PASS; 73.17 mW; drop 1.99%
 release-1.2,00c1c84f4048,2,sign-off,36.93,0.00,5.23,0,0,11462,76851,make signoff with --release from a clean checkout of 3529b03: SIGNOFF PASS 30 passed; own checks all pass; final DEF equal to record-1.2
+layout-1.3-1,0e12f50fb9b6,2,sign-off,-89.03,,3.59,0,,,58967,first gated layout; signoff run --only slack electrical clocks power ir: setup failed on the gate behind m_axis_tready; SRAM gate edge 387 ps; 43.25 mW
+layout-1.3-2,0e12f50fb9b6,2,detailed route,,,,,492,,,placement density 0.65: detailed route stopped at 492 violations beside bank 2
+record-1.3a,0e12f50fb9b6,2,sign-off,36.22,0.00,4.29,0,0,,,signoff-run with --record on frozen pins and five ECO rounds: SIGNOFF FAIL; clocks failed (port skew 57.7 ps; clock pin slew 154 ps at TT); 43.74 mW
+record-1.3b,0e12f50fb9b6,2,sign-off,,0.00,,0,,,,signoff-run with --record with gate copies off macro sides and port gates on early taps: clocks failed (clock pin slew 66.0 ps at TT on 16 pins); stopped after clocks
+record-1.3,0e12f50fb9b6,2,sign-off,24.94,0.00,7.69,0,0,10521,59179,signoff-run with --record at a6a8550: SIGNOFF FAIL 28 passed; clocks failed (clock pin slew 63.6 ps at TT on 14 pins); 43.55 mW; drop 1.22%

@@ -10,12 +10,12 @@ AXI4-Lite configuration on `clk_cfg` at half that rate.
 
 ![Final layout](runs/ldl_final.png)
 
-The picture is the final layout of release 1.2, drawn by scripts/picture.py
-from the final DEF (`make picture`) of commit 8180657: standard cells
+The picture is the gated layout on main, drawn by scripts/picture.py from the
+final DEF (`make picture`) of commit b608c34, whose flow files are those of a6a8550: standard cells
 coloured by unit, the seven SRAM macros outlined and named, the 30 um
 descriptor band dotted and the pins outside the die. runs/ldl_congestion.png
 maps the congestion of a trial global route from scratch of the same layout
-(`make congestion-compare`). The layout is that of commit 8180657, which the release run rebuilt byte-equal (runs/release-1.2.rst).
+(`make congestion-compare`) of an earlier layout of the same work. Release 1.2's layout is that of commit 8180657 (runs/release-1.2.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the integration notes for the chip team are in
@@ -61,38 +61,32 @@ that touches them, the power and the drop are estimates.
 
 ## Status
 
-Release 1.2 is commit 3529b03. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of it ended in SIGNOFF PASS with the release bars, every one of the
-project's own checks passed, and signoff/pending is empty, so the block is
-signed off in full. Two of the targets set for 1.2, power and cell count, are
-missed and listed below. Releases 1.0 (d2f2990)
-and 1.1 (122ce65) stay buildable from their commits.
+Release 1.2 (commit 3529b03) is the last release signed off in full:
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it ended in
+SIGNOFF PASS with every own check passing. The figures in the table above
+are that run's.
 
-Closed: the specification, the model, the full RTL at LANES = 2 (frozen at
-39ddc42 and unchanged since), the bench with coverage and mutants, the
-constraints of both modes, and the layout in the frozen outline, routed and
-filled with no router violation, DRC and LVS clean. Release 1.2 orders the
-scan chains on the built clock tree, so 36 hold buffers sit on scan
-shift paths (1.1: 2,011) and 891 in all (1.1: 3,760). The drop is 1.99%
-on VDD, down from 2.87%, since clock buffers are moved off the rails' dead
-ends beside the macros. The reciprocal's registers that sign-off's rtl check
-leaves on random cycles are proved by `make equiv-pivot` (runs/equiv-pivot.rst,
-and runs/release-1.2.rst for 1.2). The hand-off views, the integration notes
-and the Vt-mix report are in. CI runs in about 14 minutes (runs/ci.rst).
+Main now holds the clock-gated design meant for release 1.3
+(runs/power-1.3.rst). Synthesis gates every enable group of four bits or
+more, each SRAM macro is clocked through a gate that opens only when it is
+accessed, and the layout was adapted to the deeper clock tree. Its record run
+(`make signoff-run SIGNOFF_FLAGS=--record` on the layout of commit a6a8550)
+gave 28 checks passed and one failed: 43.55 mW at the workload (1.2: 73.17),
+12,232 of 14,827 flops behind a gate, 59,179 cells in the layout (1.2:
+76,851), setup +24.9 ps at func SS, hold +7.7 ps at FF, drop 1.22% on VDD,
+pins and abstract unchanged, route, DRC, LVS, equivalence, gate simulation,
+coverage and mutants passing. It is not signed off, and release 1.3 was not
+run from a clean checkout.
 
-Open:
-- Power is 73.17 mW against the 71.0 mW asked for release 1.2. Registers and
-  macros are 58 mW of it, and each clock tree change that saved 0.3 to
-  0.4 mW broke the clock slew or port skew checks (runs/recovery-1.2.rst).
-- The final layout holds 76,851 cells against the 75,000 asked for release
-  1.2, and far more than the planned 50,000 (the locked limit is 100,000).
-  Setup buffers carry loads that their drivers cannot drive alone, and only
-  57 of 587 tried could go.
-- The trial global route overflows 3.8% more gcells east of bank 3 than 1.1
-  did (1,249 against 1,203); detailed routing closes with no violation.
-- `s_axis_tvalid` carries 4.93 fF of port wire at sign-off's extraction,
-  near the 5 fF limit, because its pin stands beside u_stage1; only a pin move
-  frees it (runs/eco-1.1.rst).
+Open on main (signoff/pending lists each):
+- Clock pin slew: 14 flops behind clock gates see up to 63.6 ps at TT
+  against sign-off's 60 ps, so sign-off's clocks check fails.
+- Port wire: `s_axis_tvalid` carries 5.78 fF of wire against 5 fF (1.2:
+  4.93 fF). Its frozen pin stands in the narrow gap between the two staging
+  SRAMs, and the own check port_wires fails.
+- The trial global route from scratch overflows about 3.5 times as many
+  gcells as release 1.2's; the detailed route is clean.
+- `make equiv-pivot-fault` has not been run on the gated netlist yet.
 - The SRAM macros have typical timing views and no power model, so the
   figures that rest on them are estimates.
 
@@ -124,7 +118,8 @@ was made.
 | `make views` | the hand-off views of the final database; `make views-check` compares the Liberty models with the block, `make port-wires` judges every signal port's wire |
 | `make picture`, `make pin-order`, `make vt-report` | the layout and congestion pictures, the pin order and the Vt-mix report of the final layout (the congestion picture after `make congestion-compare`) |
 | `make congestion-compare`, `make repair-cells`, `make hold-without` | trial routes of the layout before the port ECO and the final one and the ECO's wire east of bank 3; the repair cells by kind and unit; hold into one endpoint with and without its hold buffers |
-| `make power-breakdown`, `make scan-diagnosis` | the sign-off power by cell class; the clock leaf, gate, skew and shift hold of each pair of chain neighbours |
+| `make power-breakdown`, `make scan-diagnosis` | the sign-off power by cell class, clock gates and macros apart; the clock leaf, gate, skew and shift hold of each pair of chain neighbours |
+| `make clock-gating`, `make gating-plan`, `make pins-table` | the flops behind clock gates in the final netlist, with every ungated group and its reason; the plan's table of gates by unit with the saving estimated from the release 1.2 run; the frozen pin table written from the release 1.2 abstract |
 | `make equiv-pivot` | proves the reciprocal's seed, error and correction registers in the final netlist cone by cone, in about 42 minutes; `make equiv-pivot-fault` does the same on a copy with one gate changed, which must fail |
 | `make signoff` | the whole flow to GDS, the views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to the run |
 
