@@ -177,3 +177,11 @@ both routes found all 65 bits equal (49 min, nearly all in the 2^39 patterns
 of ``error_2``), and ``make equiv-pivot-fault`` found the planted gate by both
 routes. On the released netlist of commit 8180657 the proof passed
 again in 47 min 17 s, and the planted fault was found by both routes.
+
+The clock-gated layout on main (record run at commit a6a8550, runs/power-1.3.rst)
+was proved again with ``make equiv-pivot`` on its final netlist: the unit
+proofs and the proofs over every pattern found all 65 bits equal (16 seed, 33
+correction and 16 error registers), in 36 min, nearly all in the patterns of
+``error_2``. The record run's rtl check left 52 points on random cycles, as
+before. ``make equiv-pivot-fault`` was started on the same netlist and had
+not finished when this was written.
