@@ -182,6 +182,9 @@ The clock-gated layout on main (record run at commit a6a8550, runs/power-1.3.rst
 was proved again with ``make equiv-pivot`` on its final netlist: the unit
 proofs and the proofs over every pattern found all 65 bits equal (16 seed, 33
 correction and 16 error registers), in 36 min, nearly all in the patterns of
-``error_2``. The record run's rtl check left 52 points on random cycles, as
-before. ``make equiv-pivot-fault`` was started on the same netlist and had
-not finished when this was written.
+``error_2``. ``make equiv-pivot-fault`` on the same netlist found the planted
+gate by every route. The record run's rtl check left 53 points on random
+cycles: the 52 reciprocal points that this proof covers, and
+``u_pivot.issue_valid``, which it does not cover. That point rests on the
+random runs alone, though sign-off's equiv check, which compares with the
+synthesized netlist, passed.

@@ -288,8 +288,9 @@ Not run or not met
   fails and signoff/pending lists it.
 - Release 1.3 was not run from a clean checkout, since the record run did not
   pass. runs/release-1.3.rst does not exist yet.
-- ``make equiv-pivot`` ran on the final netlist; ``make equiv-pivot-fault``
-  had not finished when this record was written (runs/equiv-pivot.rst).
+- ``make equiv-pivot`` and ``make equiv-pivot-fault`` passed on the final
+  netlist, but the rtl check leaves ``u_pivot.issue_valid`` on random cycles
+  besides the 52 points that they cover (runs/equiv-pivot.rst).
 - Congestion: a trial global route from scratch of an earlier 1.3 layout
   overflowed 6,352 gcells on the die (1,365 east of bank 3) against 1,822 in
   release 1.2; the final layout's detailed route is clean.

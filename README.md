@@ -86,7 +86,8 @@ Open on main (signoff/pending lists each):
   SRAMs, and the own check port_wires fails.
 - The trial global route from scratch overflows about 3.5 times as many
   gcells as release 1.2's; the detailed route is clean.
-- `make equiv-pivot-fault` has not been run on the gated netlist yet.
+- The rtl check leaves `u_pivot.issue_valid` on random cycles besides the 52
+  reciprocal points that `make equiv-pivot` proves (runs/equiv-pivot.rst).
 - The SRAM macros have typical timing views and no power model, so the
   figures that rest on them are estimates.
 
