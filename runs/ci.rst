@@ -66,3 +66,5 @@ to the check's time budget before it gives up, so a CI run with a broken
 netlist takes up to 30 minutes longer. The second equivalence fault was a real
 one of the clock tree stage (First route of the whole top, section Clock
 tree), and it is why ``make signoff`` also proves the final netlist.
+
+On commit b608c34, with the gated design, `bash .ci/run` in a fresh clone with an empty HOME passed in 10 min 24 s.
