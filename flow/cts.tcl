@@ -7,6 +7,28 @@ source flow/open.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Let the cells that this stage adds inside the lane strip join it
+# The strip is closed to cells outside its group, so detailed placement pushed every gate copy
+# and tree buffer that belongs there out of it: a buffer behind a lane accumulator's gate stood
+# 78 um from its 16 flops, past the bank wall, and gave them a 64 ps edge at TT.
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+set strip [$block findGroup lane_strip]
+set strip_box [lindex [[$block findRegion lane_strip] getBoundaries] 0]
+proc join_strip {} {
+    global block existing strip strip_box
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$strip_box xMin] && $x < [$strip_box xMax] && $y >= [$strip_box yMin] && $y < [$strip_box yMax]} {
+            $strip addInst $inst
+            incr joined
+        }
+    }
+    return $joined
+}
+
 # Take the SRAM clock gates off the net
 # Each SRAM is clocked through a gate of its own. The tree builder would balance the gate with
 # the registers and clock the macro late, so the gates are hung on the register tree ahead of the
@@ -119,15 +141,59 @@ foreach gate [$block getInsts] {
     }
 }
 global_connect
+set joined [join_strip]
 detailed_placement
 require_legal_placement
 puts "cts: $split clock gates split, $copies copies beside their flops, $kept_beside gates moved beside theirs"
+puts "cts: $joined gate copies join the lane strip"
 
 # Build both trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_max_slew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set ::clock_tree_built 1
+
+# Bring the buffers behind each clock gate to their loads
+# The tree builder legalizes its buffers itself, and those of a gate in the lane strip, which is
+# closed to cells outside its group, went past the bank wall: one stood 78 um from its gate and
+# its 16 flops. Each buffer below a gate goes to the centre of its loads, from the leaves up, and
+# joins the strip where that lies in it.
+set gated {}
+set queue {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend queue $net }
+}
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend gated $inst
+        lappend queue [[$inst findITerm Y] getNet]
+    }
+}
+set gated_moved 0
+foreach inst [lreverse $gated] {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2)}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2)}]
+    incr gated_moved
+}
+puts "cts: $gated_moved buffers behind clock gates moved to their loads, [join_strip] of them join the lane strip"
+detailed_placement
+require_legal_placement
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
@@ -384,6 +450,7 @@ puts "cts: $moved clock buffers moved off the rails' dead ends beside the macros
 
 # Place the new clock buffers
 # Repair waits for the next stage, which first orders the scan chains on this tree.
+puts "cts: [join_strip] clock buffers join the lane strip"
 detailed_placement
 require_legal_placement
 require_supplies $block

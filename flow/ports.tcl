@@ -177,11 +177,100 @@ proc macro_beside {bterm} {
     return {}
 }
 set inset [expr {round($port_buffer_inset * $dbu)}]
-# Space the wire of a port that runs beside a macro
-# Its whole length lies between the pin and the macro's far edge, so at twice the spacing of its
-# layers it couples less to its neighbours. Where a gap between two macros leaves no room, the
-# router tapers the rule to the layers' own spacing.
-create_ndr -name port_spacing -spacing *2
+# Keep the tracks beside the wire of a port that runs along a macro free of other nets
+# Its whole length lies between the pin and the macro's far edge, on the pin's layer, with the
+# macro on one side. A spacing rule on the net was tapered by the router to the layer's own
+# spacing, and nets on the next track took 0.85 fF more than in release 1.2, so a routing
+# obstruction covers the next tracks on the other side for that length, and the nets that run
+# there are routed again.
+proc wire_segments {net} {
+    set segments {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set previous ""
+            continue
+        }
+        if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
+        set point [lrange [$decoder getPoint] 0 1]
+        set layer [[$decoder getLayer] getName]
+        if {$previous ne "" && [lindex $previous 0] eq $layer} {
+            lassign [lindex $previous 1] x0 y0
+            lassign $point x1 y1
+            lappend segments [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        }
+        set previous [list $layer $point]
+    }
+    return $segments
+}
+proc guard_port_wire {bterm macro side} {
+    global block dbu port_guard_tracks
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$pin getTechLayer]
+    set pitch [$layer getPitch]
+    set half [expr {[$layer getWidth] / 2}]
+    lassign [pin_place $bterm] x y edge
+    set box [$macro getBBox]
+    set die [$block getDieArea]
+    # The tracks lie on the side away from the macro, across the wire's run
+    set sign [expr {$side in {west south} ? 1 : -1}]
+    if {$edge in {north south}} {
+        set near [expr {$x - $sign * $pitch}]
+        set far [expr {$x - $sign * $port_guard_tracks * $pitch}]
+        set low_x [expr {min($near, $far) - $half}]
+        set high_x [expr {max($near, $far) + $half}]
+        set low_y [expr {$edge eq "north" ? [$box yMin] : [$die yMin]}]
+        set high_y [expr {$edge eq "north" ? [$die yMax] : [$box yMax]}]
+    } else {
+        set near [expr {$y - $sign * $pitch}]
+        set far [expr {$y - $sign * $port_guard_tracks * $pitch}]
+        set low_y [expr {min($near, $far) - $half}]
+        set high_y [expr {max($near, $far) + $half}]
+        set low_x [expr {$edge eq "east" ? [$box xMin] : [$die xMin]}]
+        set high_x [expr {$edge eq "east" ? [$die xMax] : [$box xMax]}]
+    }
+    # The obstruction keeps the layer's spacing to every other pin
+    set spacing [$layer getSpacing]
+    foreach other [$block getBTerms] {
+        if {$other eq $bterm} continue
+        foreach bpin [$other getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {[$shape getTechLayer] ne $layer} continue
+                if {[$shape xMax] + $spacing <= $low_x || [$shape xMin] - $spacing >= $high_x
+                    || [$shape yMax] + $spacing <= $low_y || [$shape yMin] - $spacing >= $high_y} continue
+                error "ports: the tracks kept free beside [$bterm getName] come within spacing of the pin of [$other getName]"
+            }
+        }
+    }
+    odb::dbObstruction_create $block $layer $low_x $low_y $high_x $high_y
+    # Route again every other net with a wire on that layer across the obstruction
+    set taken {}
+    foreach net [$block getNets] {
+        if {$net eq [$bterm getNet] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set bbox [$wire getBBox]
+        if {[$bbox xMax] < $low_x - $half || [$bbox xMin] > $high_x + $half
+            || [$bbox yMax] < $low_y - $half || [$bbox yMin] > $high_y + $half} continue
+        foreach segment [wire_segments $net] {
+            lassign $segment name x0 y0 x1 y1
+            if {$name ne [$layer getName]} continue
+            if {$x1 + $half <= $low_x || $x0 - $half >= $high_x || $y1 + $half <= $low_y || $y0 - $half >= $high_y} continue
+            lappend taken [$net getName]
+            break
+        }
+    }
+    puts [format "ports: %s keeps %d tracks of %s free beside it from (%.3f, %.3f) to (%.3f, %.3f); %d nets routed again" \
+              [$bterm getName] $port_guard_tracks [$layer getName] [expr {$low_x / double($dbu)}] [expr {$low_y / double($dbu)}] \
+              [expr {$high_x / double($dbu)}] [expr {$high_y / double($dbu)}] [llength $taken]]
+    return $taken
+}
 foreach bterm $long_ports {
     set net [$bterm getNet]
     set name [$bterm getName]
@@ -212,7 +301,7 @@ foreach bterm $long_ports {
                   -buffer_name port_buffer -net_name port_net]
     set inst [$block findInst [get_full_name $inst]]
     lappend port_buffers $inst
-    assign_ndr -ndr port_spacing -net [$net getName]
+    lappend rerouted_nets {*}[guard_port_wire $bterm $macro $side]
     foreach size $port_buffer_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
         set slew [get_property [get_pins [$inst getName]/Y] slew_max]

@@ -175,6 +175,10 @@ set port_buffer_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUF
 set port_buffer_slew 60
 set port_neighbour_window 3.0
 set port_macro_gap 0.2
+# A port wire that runs along a macro's edge keeps this many tracks of its layer free on its
+# other side, from the macro's end to the pin. The pins stand on every other track, so one
+# track is all that the next pin leaves.
+set port_guard_tracks 1
 set port_hold_rounds 900
 set port_hold_guard 3.0
 
