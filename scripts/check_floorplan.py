@@ -373,7 +373,7 @@ def trace_chains(design):
                     hops.append(("port", pin))
                 elif inst != "PIN" and pin == "SI":
                     hops.append(("flop", inst))
-                elif inst != "PIN" and pin == "A" and re.match(r"^(BUF|INV|HB)", components[inst][0]):
+                elif inst != "PIN" and pin == "A" and re.match(r"^(BUF|INV|HB|CKINV)", components[inst][0]):
                     pending.append(net_of.get((inst, "Y")))
         return hops
 
