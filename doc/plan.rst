@@ -452,6 +452,14 @@ that delay and its own. Before the tree is built, each gate whose flops span
 more than a leaf cluster (30 um) is split into copies beside its flops, on the
 same enable, test pin and clock, so that few gates need a branch behind them
 and their enables keep most of the cycle (Clock gating).
+The tree builder legalizes its own buffers, and the lane strip is closed to
+cells outside its group, so it put the buffers behind the lane gates past the
+bank wall, up to 78 um from their flops. Once the tree stands, each buffer
+below a gate moves to the centre of its loads, from the leaves up, and every
+cell that the tree stage adds inside the strip joins the strip's group, gate
+copies among them. The leaf buffers of the main tree that feed the lane gates
+stay outside the strip; the gates' own clock pins see the slow edge that
+follows (design review, G15).
 ``clk_cfg`` is built alone and then padded at its root until its mean
 insertion delay matches that of ``clk_core``, since both clocks rise together
 at the pins.

@@ -39,11 +39,11 @@ set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_bank_if.xs[0][4][6]$_DFFE_PP_/CLK (clk_core), u_csr.aw_addr[3]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_bank_if.colbuf[1][88]$_DFFE_PP_/CLK (clk_core), u_csr.job_live[7]$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_ctrl.word_data[6]$_DFFE_PP_/CLK (clk_core), u_csr.job_live[1]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_bank_if.colbuf[0][189]$_DFFE_PP_/CLK (clk_core), u_csr.abort_pulse$_DFF_P_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 410.7 early 351.6} clk_cfg {late 414.6 early 363.2}}
-    FF {clk_core {late 244.3 early 211.3} clk_cfg {late 224.6 early 197.7}}
+    SS {clk_core {late 373.3 early 315.0} clk_cfg {late 430.6 early 380.2}}
+    FF {clk_core {late 213.0 early 182.4} clk_cfg {late 229.0 early 201.3}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
