@@ -539,9 +539,49 @@ These came from the release 1.2 sign-off run and from the layouts of release
      - A gate that kept all its flops stayed where the placer left it, up to
        60 um away, and the tree's branch behind it drove 101 um of wire: up
        to 67 ps at 16 clock pins at TT against 60 ps. Moving the gates and
-       sizing slow gates up left 14 pins at 63.6 ps.
+       sizing slow gates up left 14 pins at 63.6 ps: the tree builder had
+       legalized the buffer behind each lane accumulator's gate out of the
+       lane strip, which is closed to cells outside its group, up to 78 um
+       from its gate and its 16 flops.
      - high
-     - Open. Every gate now moves beside its flops and the ECO rounds size
-       slow gates up; the branches behind the lane accumulators' gates need
-       more.
-     - Sign-off clocks, slew at TT (signoff/pending).
+     - Every gate moves beside its flops. Once the tree stands, each buffer
+       below a gate moves to the centre of its loads, from the leaves up, and
+       the cells that the tree stage adds inside the strip join its group,
+       gate copies too (533 buffers moved, 142 and 302 copies joined).
+     - Sign-off clocks, slew at TT: 44.7 ps at most, clock skew 78 ps (was
+       173), in the record run committed as fc50560 (runs/signoff.csv).
+   * - G14
+     - s_axis_tvalid's port wire runs 42 um down u_stage1's west edge on M3
+       from its frozen pin; on the gated layout nets took the next track
+       beside it and the wire read 5.78 fF at sign-off's extraction against
+       the 5 fF target. A spacing rule on the net was tapered by the router
+       to the layer's own spacing.
+     - medium
+     - The port stage puts a routing obstruction on the next M3 track on the
+       far side of the wire, from the macro's end to the pin, and routes the
+       nets that ran there again. The pins stand on every other track, so one
+       track is all there is; the stage stops if the obstruction comes within
+       spacing of another pin (seen to stop at two tracks, on
+       s_axis_tready's pin).
+     - Own check port_wires: 3.89 fF on the layout of commit fc50560.
+   * - G15
+     - The leaf buffers of the main tree that feed the lane gates also stand
+       outside the lane strip: one BUFx24 drives 24 lane 0 gates over 98 um of
+       wire, and the gates' clock pins see up to 154 ps at TT (flow timing
+       on sign-off's TT extraction). That is within the cells' Liberty limit
+       and sign-off holds only register and macro clock pins to 60 ps, but
+       the slow edge adds delay and spread to those gates' branches.
+     - low
+     - Open. Moving the main tree's buffers into the strip moves the long
+       wire to their parents and changes the tree's balance; it was not
+       tried in this release.
+     - Listed here only; no test.
+   * - G16
+     - Timing repair put an INVx8 and a CKINVDCx20 pair ahead of scan_out[1]'s
+       output buffer. The floorplan check traced chains through BUF, INV and
+       HB cells only and reported 7 complete chains of 8, while the scan
+       shift test passed on the same netlist.
+     - low
+     - The chain trace follows CKINV cells too, as its clock trace did.
+     - Own check floorplan: 8 chains of 2,100 to 2,101 flops and 120 on
+       clk_cfg.

@@ -15,18 +15,16 @@ What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
 Unless a figure names another run, it was measured on the layout of release
-1.2 (runs/release-1.2.rst). The gated layout that is to become release 1.3 is
-on main and is not signed off yet (see Changes in release 1.3). Measure again on the layout that you receive if it
-comes from another commit (see Clocks).
+1.3 (runs/release-1.3.rst), whose record run at commit fc50560 gave the same
+final layout. Measure again on the layout that you receive if it comes from
+another commit (see Clocks).
 
 Changes in release 1.3
 ----------------------
 
 Release 1.3 gates the clocks of the block's registers and SRAM macros
 (runs/power-1.3.rst). The RTL changed only in the three SRAM wrappers, and
-synthesis and layout were run again. The layout on main fails sign-off's
-clock pin slew at TT on 14 flops (63.6 ps against 60 ps), so it is not
-released, and the figures below come from its record run. For your top:
+synthesis and layout were run again. For your top:
 
 - No pin moved or changed layer or size, and views/ldl.lef is byte-equal to
   1.2's. The pin stage places the pins from a table frozen from the 1.2
@@ -39,15 +37,18 @@ released, and the figures below come from its record run. For your top:
   flop, and the SRAM gates open too while ``ce_in`` and ``we_in`` stay low
   (see Scan).
 - The clock trees are built again and are deeper behind the gates. The
-  insertion delays changed: at SS ``clk_core`` reaches its sinks at 375.6
-  to 593.2 ps (mean 482.7 ps) and ``clk_cfg`` at 473.6 ps on the mean, at FF
-  at 193.0 to 364.4 ps (mean 269.6 ps) and 246.0 ps. The table under Clocks
-  is release 1.2's; the hand-off constraints and Liberty models on main carry
-  the new arrivals.
-- The block draws 43.55 mW at the workload (1.2: 73.17 mW), with the
-  specification's 22.5 mW for the macros. The static drop is 1.22% on VDD and 1.04% on VSS (see
-  Power).
-- Setup at sign-off is +24.9 ps at SS and hold +7.7 ps at FF.
+  insertion delays changed: sign-off's mean arrival of ``clk_core`` is
+  409.3 ps at SS and 221.9 ps at FF (1.2: 398.2 and 212.6 ps), and that of
+  ``clk_cfg`` 411.2 and 218.4 ps (1.2: 404.9 and 210.9 ps). The table under
+  Clocks, the hand-off constraints and the Liberty models carry the new
+  arrivals.
+- The block draws 43.40 mW at the workload (1.2: 73.17 mW), with the
+  specification's 22.5 mW for the macros. The static drop is 1.73% on VDD and
+  1.30% on VSS (1.2: 1.99% and 1.50%) (see Power).
+- Setup at sign-off is +34.4 ps at SS (1.2: +36.9 ps) and hold +8.3 ps at FF
+  in both modes (1.2: +5.2 ps).
+- ``s_axis_tvalid`` carries 3.89 fF of port wire at sign-off's extraction
+  (1.2: 4.93 fF), since the track beside its run along u_stage1 is kept free.
 
 Changes in release 1.2
 ----------------------
@@ -180,41 +181,43 @@ outside the block, so that it rises with every other rising edge of
 groups, and the paths between its CSRs and its core rely on that phase.
 Deliver both clock ports in phase.
 
-Each clock has its own tree inside the block, with 830 buffers on
-``clk_core`` and 21 on ``clk_cfg``. The SRAMs hang on the ``clk_core`` tree
+Each clock has its own tree inside the block, with 1,010 buffers and 1,430
+clock gates on ``clk_core`` and 28 buffers and 8 gates on ``clk_cfg``, the
+buffers behind the gates included. The SRAMs hang on the ``clk_core`` tree
 ahead of the registers, to give their read paths time and to spare hold
 buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
 delay of ``clk_core`` by buffers at its root.
 
-The table gives the insertion delays from the port on the release 1.2 layout,
+The table gives the insertion delays from the port on the release 1.3 layout,
 with the last ECO stage's extracted parasitics and the functional
 constraints. Minimum, mean and maximum come from the project's clock tree
 report and are late arrivals with the 5% late derate. The last column is
 sign-off's mean arrival, taken midway between early and late over the
-registers by the sign-off command's own procedure, in the release run of 1.2.
+registers by the sign-off command's own procedure, in the record run of 1.3.
 The port budgets count from that figure.
 
 ========  ======  ================  ========  =========  ========  ==============
 Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
                                                                    (ps)
 ========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  347.5     425.5      497.4     398.2
-clk_core  FF      14,712 (7 SRAMs)  176.1     225.9      285.1     212.6
-clk_cfg   SS      122               427.2     429.6      436.3     404.9
-clk_cfg   FF      122               220.4     223.1      228.6     210.9
+clk_core  SS      14,712 (7 SRAMs)  332.4     438.2      483.1     409.3
+clk_core  FF      14,712 (7 SRAMs)  184.9     236.8      268.5     221.9
+clk_cfg   SS      122               436.2     437.8      442.5     411.2
+clk_cfg   FF      122               228.9     231.6      234.3     218.4
 ========  ======  ================  ========  =========  ========  ==============
 
 The earliest ``clk_core`` sinks are the SRAMs, which are clocked ahead of the
-registers' mean by 48 to 78 ps at SS and by 19 to 50 ps at FF. Once routed,
-``clk_cfg`` reaches its registers 4.1 ps later than ``clk_core`` at SS and
-2.8 ps earlier at FF in the report's means.
+registers' mean by 57 to 106 ps at SS and by 33 to 52 ps at FF. Once routed,
+``clk_cfg`` reaches its registers 0.4 ps earlier than ``clk_core`` at SS and
+5.2 ps earlier at FF in the report's means, and 1.9 ps later and 3.5 ps
+earlier in sign-off's.
 
 Balance your tree so that the registers that exchange data with the block are
 clocked at the sign-off mean of their own clock, at SS and at FF. To measure
 the insertion delays again on another layout, run the report once a corner::
 
     CLOCK_CORNER=SS CLOCK_SDC=constraints/ldl_func.sdc CLOCK_DEF=build/ldl/final.def \
-        CLOCK_SPEF=build/flow/21_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
+        CLOCK_SPEF=build/flow/23_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
         openroad -no_init -exit scripts/clock_tree_report.tcl
 
 The block was closed with the clock uncertainties below in both modes, with
@@ -343,7 +346,7 @@ as sign-off does when it times the functional mode.
 
 The chains run through the flops' inverted outputs, so a chain inverts when
 an odd number of inversions lies between its ends. On the layout of commit
-8180657 the chains were:
+fc50560 (release 1.3) the chains were:
 
 =====  ========  =====  =========
 Chain  Clock     Flops  Inverting
@@ -365,9 +368,9 @@ complement) through all eight at once at the shift period and compares each
 bit at ``scan_out`` one chain length later, allowing for the chain's
 inversion. It runs without cell delays, so it checks the chains' order and
 connections, and the shift mode's constraints check their timing at sign-off.
-On the netlist of the layout of commit 8180657 all eight chains
-passed with none of their 64 bits wrong, and the own checks of the 1.0, 1.1
-and 1.2 runs passed it on their final netlists.
+On the netlist of the layout of commit fc50560 all eight chains
+passed with none of their 64 bits wrong, and the own checks of the 1.0, 1.1,
+1.2 and 1.3 runs passed it on their final netlists.
 
 Power
 -----
@@ -389,53 +392,61 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record run of release 1.2 gave these drops at 0.7 V (Static drop of the
-power grid, and the recovery record of release 1.2). The sign-off ir check
-holds each M7 strap at the supply over its whole length.
+The record run of release 1.3 gave the sign-off drops below at 0.7 V; the
+router's estimate is release 1.2's (Static drop of the power grid, and the
+recovery record of release 1.2) and was not made again on this layout. The
+sign-off ir check holds each M7 strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
 Router's estimate at the  1.54%             1.26%             leaf clock buffers beside
 clock tree                                                    bank 2's east edge
-Sign-off ir check         1.99% (13.9 mV)   1.50% (10.5 mV)   (129.4, 57.0) um, beside
-                                                              bank 2's east edge
+Sign-off ir check         1.73% (12.1 mV)   1.30% (9.1 mV)    (148.1, 57.0) and (143.9,
+                                                              57.2) um, below bank 3's
+                                                              west edge
 ========================  ================  ================  ==========================
 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
-for the index SRAM, 22.5 mW in all) and are estimates. The block drew 73.2 mW
-at the bench's workload in the record run of release 1.2.
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 43.4 mW
+at the bench's workload in the record run of release 1.3 (release 1.2:
+73.2 mW).
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
 from the bumps to those straps, and along M7 between your M8 straps, comes on
-top of it. With the figures above, your grid has 1.01% (7.1 mV) left on VDD
-and 1.50% (10.5 mV) on VSS at the block. The worst places are where the rails
+top of it. With the sign-off figures above, your grid has 1.27% (8.9 mV) left
+on VDD and 1.70% (11.9 mV) on VSS at the block. The worst places are where the rails
 end at a macro's side edge and are fed from one side only, so the top's own
 drop there counts most.
 
 Known misses and estimates
 --------------------------
 
-The whole sign-off run of release 1.2 passed, and every one of the project's
-own checks with it (runs/release-1.2.rst). Two figures stand close to their
+The whole sign-off run of release 1.3 passed, and every one of the project's
+own checks with it (runs/release-1.3.rst). Two figures stand close to their
 limits:
 
 - ``s_axis_tvalid``'s pin stands 29 nm west of u_stage1's obstruction, so its
   wire must run 42 um down the macro's edge on M3 before any via fits. Its
-  first cell stands where the macro ends, and the port carries 4.93 fF at the
-  sign-off extraction (limit 5 fF). A move of that pin 0.2 um west, if your
-  floorplan ever allows one, would free it.
-- The block's hold slack is +5.2 ps at FF, from ``u_desc_pipe.stage1_sideband``
-  to ``desc_out_sideband``, between the descriptor pipe's two clock gates.
-  That only just covers the 4 to 6 ps by which a top's flat timing reads hold
-  inside a block worse than the block alone, so time those paths flat at the
-  top.
+  first cell stands where the macro ends, the next M3 track beside the run is
+  kept free of other nets, and the port carries 3.89 fF at the sign-off
+  extraction (limit 5 fF). A move of that pin 0.2 um west, if your floorplan
+  ever allows one, would free it.
+- The block's hold slack is +8.3 ps at FF, from ``u_desc_pipe.stage1_data``
+  to ``desc_out_data``, between the descriptor pipe's two clock gates. That
+  covers the 4 to 6 ps by which a top's flat timing reads hold inside a block
+  worse than the block alone with little to spare, so time those paths flat
+  at the top.
+
+The lane gates' own clock pins see up to 154 ps at TT, behind a leaf buffer
+of the main tree that stands outside the lane strip. No limit is broken
+(design review G15).
 
 The SRAM macros have typical timing views only, derated by 10% at each
 corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the release 1.2 layout met setup by 36.9 ps at SS and hold
-by 5.2 ps at FF. The drop
+sign-off's timing the release 1.3 layout met setup by 34.4 ps at SS and hold
+by 8.3 ps at FF. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.

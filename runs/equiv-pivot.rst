@@ -188,3 +188,11 @@ cycles: the 52 reciprocal points that this proof covers, and
 ``u_pivot.issue_valid``, which it does not cover. That point rests on the
 random runs alone, though sign-off's equiv check, which compares with the
 synthesized netlist, passed.
+
+The released layout of 1.3 (commit fc50560, runs/release-1.3.rst), whose tree
+stage and port stage changed after a6a8550, was proved again with ``make
+equiv-pivot`` on its final netlist: all 65 bits equal by unit proof and by
+every pattern (16 seed, 33 correction and 16 error registers), in 43 min
+27 s. ``make equiv-pivot-fault`` on the same netlist found the planted gate by
+every route in 45 s. The release run's rtl check left only the 52 reciprocal
+points on random cycles; ``u_pivot.issue_valid`` was proved there.

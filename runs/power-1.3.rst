@@ -35,32 +35,48 @@ Runs
     ``make signoff-run SIGNOFF_FLAGS=--record`` at commit a6a8550 on the layout
     of ``make final`` in the working checkout (about 27 minutes at 6 threads):
     SIGNOFF FAIL, 28 passed, clocks failed on clock pin slew (63.6 ps against
-    60 ps at TT on 14 flops behind gates). It wrote runs/signoff.csv. Unless a
+    60 ps at TT on 14 flops behind gates).
+``record-1.3c``
+    ``make signoff-run SIGNOFF_FLAGS=--record`` at commit 8599f79 on the layout
+    of ``make final`` there, once the tree stage kept the buffers behind the
+    gates beside their flops and the port stage guarded s_axis_tvalid's wire
+    (design review, G13 and G14). SIGNOFF FAIL, 28 passed: clocks failed only
+    because nothing failed any more under its three pending rows, which were
+    then removed. It wrote runs/signoff.csv, committed as fc50560. Unless a
     figure names another run, it comes from this run.
+``release-1.3``
+    ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+    fc50560 (runs/release-1.3.rst). Its final DEF has the same SHA-256 as
+    record-1.3c's.
 
 Targets
 -------
 
-==================================  ================  ================  ========
-Target                              Release 1.2       Release 1.3       Result
-==================================  ================  ================  ========
-Power at the workload, <= 52.0 mW   73.17 mW          43.55 mW          met
-Flops behind a gate, >= 80%         578 (3.9%)        12,232 (82.5%)    met
-Cells in the layout, <= 70,000      76,851            59,179            met
-Synthesized cells                   68,563            48,507            \-
-Cell area                           11,462 um2        10,521 um2        \-
-Setup, func SS, >= +20 ps           +36.9 ps          +24.9 ps          met
-Hold, FF, >= 5 ps                   +5.2 ps           +7.7 ps           met
-Static drop, <= 2.70% a rail        1.99% / 1.50%     1.22% / 1.04%     met
-Scan-shift hold buffers, <= 400     36                307               met
-Clock pin slew, 60 ps at TT         54.6 ps           63.6 ps           MISSED
-Port skew, 53.6 ps                  passed            40.7 ps           met
-Port wires, <= 5 fF                 4.93 fF           5.78 fF           MISSED
-Pins, layers, outline               \-                unchanged         met
-Route, DRC, LVS                     clean             clean             met
-Equivalence, rtl, gate simulation   pass              pass              met
-Coverage, mutants                   pass              pass              met
-==================================  ================  ================  ========
+==================================  ================  ================  ================  ========
+Target                              Release 1.2       record-1.3        record-1.3c       Result
+==================================  ================  ================  ================  ========
+Power at the workload, <= 52.0 mW   73.17 mW          43.55 mW          43.40 mW          met
+Flops behind a gate, >= 80%         578 (3.9%)        12,232 (82.5%)    12,232 (82.5%)    met
+Cells in the layout, <= 70,000      76,851            59,179            58,188            met
+Synthesized cells                   68,563            48,507            48,507            \-
+Cell area                           11,462 um2        10,521 um2        10,436 um2        \-
+Setup, func SS, >= +20 ps           +36.9 ps          +24.9 ps          +34.4 ps          met
+Hold, FF, >= 5 ps                   +5.2 ps           +7.7 ps           +8.3 ps           met
+Static drop, <= 2.70% a rail        1.99% / 1.50%     1.22% / 1.04%     1.73% / 1.30%     met
+Scan-shift hold buffers, <= 400     36                307               164               met
+Clock pin slew, 60 ps at TT         54.6 ps           63.6 ps           44.7 ps           met
+Port skew, 53.6 ps                  passed            40.7 ps           40.1 ps           met
+Port wires, <= 5 fF                 4.93 fF           5.78 fF           3.89 fF           met
+Pins, layers, outline               \-                unchanged         unchanged         met
+Route, DRC, LVS                     clean             clean             clean             met
+Equivalence, rtl, gate simulation   pass              pass              pass              met
+Coverage, mutants                   pass              pass              pass              met
+==================================  ================  ================  ================  ========
+
+The port skew of record-1.3c is the shift mode's at SS; in the functional mode
+it is 35.7 ps. The drop rose from record-1.3 because the buffers behind the
+lane gates now stand in the lane strip, and the worst point lies at the strip's
+top edge below bank 3 (load_slew13028 at 148.1, 57.0 um on VDD).
 
 Power
 -----
@@ -77,16 +93,16 @@ Unit          Planned saving  Measured saving  Duty lower bound  Enable high
 ============  ==============  ===============  ================  ===========
 u_bank_if     3.12 mW         2.58 mW          0.7%              1.2%
 u_index_unit  2.02 mW         1.86 mW          0.0%              0.0%
-u_pivot       1.54 mW         1.27 mW          0.0%              0.0%
+u_pivot       1.54 mW         1.26 mW          0.0%              0.0%
 u_egress      2.10 mW         1.88 mW          0.0%              0.0%
-u_lane0       1.30 mW         0.93 mW          1.1%              2.1%
-u_lane1       1.29 mW         0.92 mW          1.1%              2.1%
+u_lane0       1.30 mW         0.94 mW          1.1%              2.1%
+u_lane1       1.29 mW         0.93 mW          1.1%              2.1%
 u_ctrl        1.05 mW         0.71 mW          0.3%              0.4%
 u_ingress     0.15 mW         0.14 mW          1.8%              3.6%
 u_bank0       0.14 mW         0.11 mW          3.7%              6.7%
 u_bank2       0.14 mW         0.11 mW          3.8%              6.7%
 u_csr         0.03 mW         0.03 mW          0.0%              0.1%
-u_bank1       0.07 mW         0.06 mW          3.8%              6.7%
+u_bank1       0.07 mW         0.05 mW          3.8%              6.7%
 u_bank3       0.07 mW         0.06 mW          3.7%              6.7%
 u_stage0      0.07 mW         0.06 mW          1.0%              2.0%
 u_stage1      0.07 mW         0.06 mW          0.9%              1.7%
@@ -112,31 +128,31 @@ total                                                      16.32 mW
 ``make power-breakdown`` gives the classes of both runs, with the clock gates
 apart from the registers:
 
-Record run of release 1.3 (release 1.2 in its record: clock tree 8.14 mW, registers with the two descriptor gates 16.93 mW, logic 4.15 mW, repair cells 2.80 mW, macros 18.65 + 22.50 mW, 73.17 mW in all):
+Record run record-1.3c (release 1.2 in its record: clock tree 8.14 mW, registers with the two descriptor gates 16.93 mW, logic 4.15 mW, repair cells 2.80 mW, macros 18.65 + 22.50 mW, 73.17 mW in all):
 
 ======================================  =======  ===========  ============  ==========  ========  =======
 Class                                     Cells  Internal mW  Switching mW  Leakage mW  Total mW  Share %
 ======================================  =======  ===========  ============  ==========  ========  =======
-Clock tree                                  970        1.863         3.402       0.001     5.266     12.1
-Clock gates                               1,438        0.558         0.099       0.001     0.657      1.5
+Clock tree                                1,038        1.939         3.547       0.001     5.486     12.6
+Clock gates                               1,438        0.561         0.092       0.001     0.654      1.5
 Clock gates: SRAM macros                      7        0.004         0.006       0.000     0.009      0.0
-Clock gates: registers                    1,431        0.554         0.093       0.001     0.648      1.5
-Registers                                14,827        4.939         0.586       0.004     5.529     12.7
-Combinational logic                      31,826        1.643         2.490       0.010     4.143      9.5
-Repair cells                              9,970        0.904         2.332       0.013     3.249      7.5
-Repair: setup rebuffering                 5,032        0.197         1.422       0.008     1.627      3.7
-Repair: hold buffers                      2,293        0.426         0.134       0.000     0.561      1.3
-Hold buffers: scan shift                    307        0.005         0.001       0.000     0.006      0.0
-Hold buffers: port                        1,564        0.384         0.110       0.000     0.495      1.1
-Hold buffers: functional                    422        0.037         0.023       0.000     0.060      0.1
-Repair: port buffers                      1,054        0.172         0.236       0.002     0.410      0.9
-Repair: slew and load                     1,003        0.074         0.428       0.001     0.503      1.2
-Repair: rebuilt logic                       588        0.034         0.112       0.001     0.147      0.3
+Clock gates: registers                    1,431        0.557         0.087       0.001     0.644      1.5
+Registers                                14,827        4.885         0.607       0.004     5.496     12.7
+Combinational logic                      31,986        1.643         2.496       0.010     4.149      9.6
+Repair cells                              8,751        0.780         2.120       0.010     2.909      6.7
+Repair: setup rebuffering                 4,824        0.178         1.366       0.007     1.552      3.6
+Repair: hold buffers                      1,808        0.381         0.101       0.000     0.483      1.1
+Hold buffers: scan shift                    164        0.002         0.000       0.000     0.002      0.0
+Hold buffers: port                        1,491        0.369         0.098       0.000     0.467      1.1
+Hold buffers: functional                    153        0.010         0.003       0.000     0.013      0.0
+Repair: port buffers                        863        0.124         0.185       0.001     0.309      0.7
+Repair: slew and load                       843        0.070         0.391       0.001     0.463      1.1
+Repair: rebuilt logic                       413        0.026         0.076       0.000     0.103      0.2
 Tie cells added by layout                   148        0.000         0.000       0.000     0.000      0.0
-Macros, instance table                        7        1.249         0.058       0.902     2.209      5.1
-Macros, specification (power.macro_mw)        7            -             -           -    22.500     51.7
-Fill and tap                            420,741        0.000         0.000       0.000     0.000      0.0
-Total                                   479,927       11.155         8.967       0.931    43.553    100.0
+Macros, instance table                        7        1.249         0.056       0.902     2.207      5.1
+Macros, specification (power.macro_mw)        7            -             -           -    22.500     51.8
+Fill and tap                            423,628        0.000         0.000       0.000     0.000      0.0
+Total                                   481,823       11.056         8.917       0.928    43.401    100.0
 ======================================  =======  ===========  ============  ==========  ========  =======
 
 Clock gating count
@@ -158,7 +174,7 @@ all         14,827  12,232  82.5%   1,438
 The gates are synthesis's 804 ICGx4, the 625 copies that layout places
 beside clusters of their flops, and the two descriptor gates; the seven SRAM
 gates drive no flop. Every gate and copy is RVT, and the final layout holds
-20 ICGx1, 1,404 ICGx4 and 14 ICGx5.
+20 ICGx1, 1,411 ICGx4 and 7 ICGx5.
 
 The ungated groups are the pipelines of the lanes and of the reciprocal,
 which load every cycle, the pivot's column words, the single-cycle strobes,
@@ -171,22 +187,22 @@ Cells
 
 ``make repair-cells`` on the final layouts of both releases:
 
-=============================  ===========  ===========
-Cells added in layout          Release 1.2  Release 1.3
-=============================  ===========  ===========
-Setup rebuffering              5,536        5,032
-Hold buffers                   891          2,293
-  scan shift                   36           307
-  port                         410          1,564
-  functional                   445          422
-Port buffers                   952          1,054
-Slew and load repair           508          1,003
-Clock tree                     851          970
-Clock gate copies              \-           625
-Logic rebuilt by repair        829          588
-Tie cells                      16           148
-All added                      9,583        11,713
-=============================  ===========  ===========
+=============================  ===========  ===========  ===========
+Cells added in layout          Release 1.2  record-1.3   record-1.3c
+=============================  ===========  ===========  ===========
+Setup rebuffering              5,536        5,032        4,824
+Hold buffers                   891          2,293        1,808
+  scan shift                   36           307          164
+  port                         410          1,564        1,491
+  functional                   445          422          153
+Port buffers                   952          1,054        863
+Slew and load repair           508          1,003        843
+Clock tree                     851          970          1,038
+Clock gate copies              \-           625          625
+Logic rebuilt by repair        829          588          413
+Tie cells                      16           148          148
+All added                      9,583        11,713       10,562
+=============================  ===========  ===========  ===========
 
 Synthesis builds 48,514 cells against 68,570 in release 1.2, since the enable
 multiplexers are gone. Layout adds fewer setup buffers and more hold buffers:
@@ -200,32 +216,45 @@ The tree stage splits each gate whose flops span more than 30 um, or lie on
 two sides of a macro, into copies beside its flops (346 gates, 625 copies),
 moves every other gate beside its flops (460), and feeds the gate of an
 output port register that comes over 20 ps after the mean from an earlier
-tap. The tree builder then reported clk_core at 379.8 to 475.2 ps on its
-estimate, 95.4 ps of skew, 849 leaf buffers and 53.5 mm of clock wire
-(release 1.2: 27.4 mm). On the final layout, with the flow's extraction and
-the functional constraints, the project's clock tree report gives:
+tap. The tree builder then reported clk_core at 373.1 to 486.8 ps on its
+estimate, 113.7 ps of skew, 958 leaf buffers and 51.0 mm of clock wire
+(release 1.2: 27.4 mm). It legalizes its own buffers, and had put those
+behind the lane gates past the bank wall, outside the lane strip; the stage
+then moves the 533 buffers behind gates to the centres of their loads, and
+142 of them and 302 gate copies join the strip. On the final layout, with the
+flow's extraction and the functional constraints, the project's clock tree
+report gives:
 
 ========  ======  =================  ========  =========  ========
 Clock     Corner  Buffers and gates  Min (ps)  Mean (ps)  Max (ps)
 ========  ======  =================  ========  =========  ========
-clk_core  SS      945, 1,430         375.6     482.7      593.2
-clk_core  FF      945, 1,430         193.0     269.6      364.4
-clk_cfg   SS      25, 8              470.8     473.6      482.8
-clk_cfg   FF      25, 8              243.1     246.0      249.1
+clk_core  SS      1,010, 1,430       332.4     438.2      483.1
+clk_core  FF      1,010, 1,430       184.9     236.8      268.5
+clk_cfg   SS      28, 8              436.2     437.8      442.5
+clk_cfg   FF      28, 8              228.9     231.6      234.3
 ========  ======  =================  ========  =========  ========
 
-The SRAMs lead the registers' mean by 29.0 (u_index) to 76.6 ps (u_bank3) at
-FF, with hold into them 22.6 ps or more, and by 60.9 to 107.2 ps at SS, with
-setup into them 35.8 ps or more. These rest on the typical-only SRAM views
-and are estimates.
+The SRAMs lead the registers' mean by 33.0 (u_index) to 51.9 ps (u_stage1) at
+FF, with hold into them 17.3 ps or more, and by 57.0 to 105.8 ps at SS, with
+setup into them 41.6 ps or more. These rest on the typical-only SRAM views
+and are estimates. The report's minimum at each corner is an SRAM pin; the
+registers alone spread by 150.7 ps at SS in this report, and sign-off read
+77.7 ps of clock skew.
 
-The gating checks are timed with the other endpoints, and they bind. In the
-record run the worst setup path at func SS, +24.9 ps, ends on the enable of a
-control-unit gate copy (``u_ctrl.step[4]`` to ``u_ctrl.clockgate$_60_split2``),
-and at TT and FF on the enable of an ingress gate that follows
-``s_axis_tvalid`` (+199.5 ps and +271.5 ps). Sign-off passes port skew (40.7 ps against 53.6 ps at SS) and fails the
-clock pin slew at TT on 14 flops of the lanes' accumulators (63.6 ps against
-60 ps), each behind the tree that the builder puts behind a gate.
+The gating checks are timed with the other endpoints. In record-1.3 the worst
+setup path at func SS, +24.9 ps, ended on the enable of a control-unit gate
+copy (``u_ctrl.step[4]`` to ``u_ctrl.clockgate$_60_split2``). In record-1.3c
+it is +34.4 ps, again on a control-unit gate copy's enable
+(``u_ctrl.copy_state[0]`` to ``u_ctrl.clockgate$_32_split3``). Sign-off passes port skew (35.7 ps in the
+functional mode against 53.6 ps at SS) and the clock pin slew at TT (44.7 ps
+at most, against 60 ps; record-1.3: 63.6 ps on 14 flops of the lanes'
+accumulators).
+
+The lane gates' own clock pins still see up to 154 ps at TT, in the project's
+timing of the final layout on sign-off's TT extraction: the main tree's leaf
+buffer that feeds 24 lane 0 gates stands outside the strip and drives 98 um
+of wire. Sign-off holds only register and macro clock pins to 60 ps, and the
+cells' Liberty limit passes; design review G15 lists it.
 
 Attempts that failed
 --------------------
@@ -276,23 +305,14 @@ frozen again at faefcb1 (rtl/ tree 0e12f50f).
 Not run or not met
 ------------------
 
-- Clock pin slew: 14 flops behind gates see up to 63.6 ps at TT against
-  60 ps, so the record run ended in SIGNOFF FAIL on clocks alone, and
-  signoff/pending lists it. Three changes brought it down from 154 ps
-  (copies never across a macro, gates moved beside their flops, slow gates
-  sized up in the ECO rounds); the branches behind the lane accumulators'
-  gates still need a stronger driver or shorter wire.
-- Port wire: ``s_axis_tvalid`` carries 5.78 fF against 5 fF (release 1.2:
-  4.93 fF). Its frozen pin stands in the 0.46 um gap between the two staging
-  SRAMs, and other nets now run beside it there. The own check port_wires
-  fails and signoff/pending lists it.
-- Release 1.3 was not run from a clean checkout, since the record run did not
-  pass. runs/release-1.3.rst does not exist yet.
-- ``make equiv-pivot`` and ``make equiv-pivot-fault`` passed on the final
-  netlist, but the rtl check leaves ``u_pivot.issue_valid`` on random cycles
-  besides the 52 points that they cover (runs/equiv-pivot.rst).
+- The lane gates' clock pins see up to 154 ps at TT (above, design review
+  G15); no limit is broken, and the main tree above them was not changed.
+- ``make equiv-pivot`` and ``make equiv-pivot-fault`` were run again on the
+  final netlist of this layout (runs/equiv-pivot.rst). The rtl check of
+  record-1.3c leaves the 52 reciprocal points on random cycles, and no other.
 - Congestion: a trial global route from scratch of an earlier 1.3 layout
   overflowed 6,352 gcells on the die (1,365 east of bank 3) against 1,822 in
-  release 1.2; the final layout's detailed route is clean.
+  release 1.2; it was not run again on this layout, whose detailed route is
+  clean.
 - The SRAM macros have typical timing views and no power model, so the power,
   the drop and every timing figure at their pins are estimates.

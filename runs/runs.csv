@@ -54,3 +54,5 @@ layout-1.3-2,0e12f50fb9b6,2,detailed route,,,,,492,,,placement density 0.65: det
 record-1.3a,0e12f50fb9b6,2,sign-off,36.22,0.00,4.29,0,0,,,signoff-run with --record on frozen pins and five ECO rounds: SIGNOFF FAIL; clocks failed (port skew 57.7 ps; clock pin slew 154 ps at TT); 43.74 mW
 record-1.3b,0e12f50fb9b6,2,sign-off,,0.00,,0,,,,signoff-run with --record with gate copies off macro sides and port gates on early taps: clocks failed (clock pin slew 66.0 ps at TT on 16 pins); stopped after clocks
 record-1.3,0e12f50fb9b6,2,sign-off,24.94,0.00,7.69,0,0,10521,59179,signoff-run with --record at a6a8550: SIGNOFF FAIL 28 passed; clocks failed (clock pin slew 63.6 ps at TT on 14 pins); 43.55 mW; drop 1.22%
+record-1.3c,0e12f50fb9b6,2,sign-off,34.42,0.00,8.32,0,0,10436,58188,signoff-run with --record at 8599f79 with the buffers behind gates at their loads and the s_axis_tvalid track guard: SIGNOFF FAIL 28 passed; clocks failed only on three stale pending rows (clock pin slew 44.7 ps at TT); 43.40 mW; drop 1.73%; s_axis_tvalid 3.89 fF
+release-1.3,0e12f50fb9b6,2,sign-off,34.42,0.00,8.32,0,0,10436,58188,make signoff with --release from a clean checkout of fc50560: SIGNOFF PASS 30 passed; own checks all pass; final DEF equal to record-1.3c; 43.40 mW; 44 min

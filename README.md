@@ -10,12 +10,14 @@ AXI4-Lite configuration on `clk_cfg` at half that rate.
 
 ![Final layout](runs/ldl_final.png)
 
-The picture is the gated layout on main, drawn by scripts/picture.py from the
-final DEF (`make picture`) of commit b608c34, whose flow files are those of a6a8550: standard cells
-coloured by unit, the seven SRAM macros outlined and named, the 30 um
-descriptor band dotted and the pins outside the die. runs/ldl_congestion.png
-maps the congestion of a trial global route from scratch of the same layout
-(`make congestion-compare`) of an earlier layout of the same work. Release 1.2's layout is that of commit 8180657 (runs/release-1.2.rst).
+The picture is the layout of release 1.3, drawn by scripts/picture.py from the
+final DEF (`make picture`) of commit fc50560, whose flow files are those of
+8599f79: standard cells coloured by unit, the seven SRAM macros outlined and
+named, the 30 um descriptor band dotted and the pins outside the die.
+runs/ldl_congestion.png maps the congestion of a trial global route from
+scratch (`make congestion-compare`) of an earlier layout of the clock-gating
+work, not of this one. Release 1.2's layout is that of commit 8180657
+(runs/release-1.2.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the integration notes for the chip team are in
@@ -23,12 +25,14 @@ doc/integration.rst, and the review table is doc/design_review.rst.
 
 ## Targets and results
 
-The figures below come from the release run of release 1.2
-(runs/release-1.2.rst): `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit 3529b03, which ran the whole sign-off and the
-project's own checks on the layout that the flow rebuilt there. The SRAM
-macros have typical timing views and no power model, so every timing figure
-that touches them, the power and the drop are estimates.
+The figures below come from the release run of release 1.3
+(runs/release-1.3.rst): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit fc50560, which ran the whole sign-off and the project's own
+checks on the layout that the flow rebuilt there, the same layout as the
+record run's. The SRAM macros have typical timing views and no power model,
+so every timing figure that touches them, the power and the drop are
+estimates. runs/power-1.3.rst sets each target of release 1.3 against
+release 1.2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,20 +40,21 @@ that touches them, the power and the drop are estimates.
 | Throughput | 216 lane cycles a 6x6 update | 108 cycles at 2 lanes (216) | bench workload |
 | Pivot loop | at most 13 cycles | 11 cycles | tests/unit/pivot |
 | Coverage | 90% lines and branches | 99.2% lines, 97.5% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
-| Size | about 50,000 cells; 75,000 in the layout for release 1.2 | 68,563 synthesized, 76,851 in the final layout (1.1: 79,658) | sign-off size, runs/recovery-1.2.rst |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Size | about 50,000 cells; 70,000 in the layout for release 1.3 | 48,507 synthesized, 58,188 in the final layout (1.2: 68,563 and 76,851) | sign-off size, runs/power-1.3.rst |
 | Outline | 223.830 x 140.400 um (31,426 um2) | 223.830 x 140.400 um | sign-off goals |
-| Setup, every mode and corner | slack >= 0 at 1,072 ps, +20 ps in func SS | +36.9 ps (func SS) | sign-off slack |
-| Hold, every mode and corner | slack >= 0, 5 ps for a top | +5.2 ps (FF, both modes) | sign-off slack |
-| Slew, load, port skew | Liberty, 0.32 ns | no pin over a limit | sign-off electrical, clocks |
-| Static drop | 3% a rail, 2.70% for release 1.2 | 1.99% on VDD, 1.50% on VSS | sign-off ir, runs/recovery-1.2.rst |
-| Power at the workload | 71.0 mW for release 1.2 | 73.17 mW (1.1: 73.5 mW) | sign-off power, `make power-breakdown` |
-| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 1.0%, RVT 94.3% | views/ldl_vt_mix.rst |
+| Setup, every mode and corner | slack >= 0 at 1,072 ps, +20 ps in func SS | +34.4 ps (func SS) | sign-off slack |
+| Hold, every mode and corner | slack >= 0, 5 ps for a top | +8.3 ps (FF, both modes) | sign-off slack |
+| Slew, load, port skew | Liberty, 0.32 ns; clock pins 60 ps at TT | no pin over a limit; clock pins 44.7 ps at TT | sign-off electrical, clocks |
+| Static drop | 3% a rail, 2.70% for release 1.3 | 1.73% on VDD, 1.30% on VSS | sign-off ir |
+| Power at the workload | 52.0 mW for release 1.3 | 43.40 mW (1.2: 73.17 mW) | sign-off power, `make power-breakdown` |
+| Clock gating | 80% of the flops behind a gate for release 1.3 | 12,232 of 14,827 (82.5%) | `make clock-gating` |
+| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 1.8%, RVT 91.1% | views/ldl_vt_mix.rst |
 | Routing, DRC, LVS | clean | clean | sign-off routing, drc, lvs |
 | Equivalence | proved | proved; the 52 reciprocal points that the rtl check leaves on random cycles are proved by `make equiv-pivot` | sign-off equiv, rtl; runs/equiv-pivot.rst |
-| Port wires | no signal port over 5 fF | at most 4.93 fF (s_axis_tvalid), every other port under 0.9 fF | `make port-wires` |
-| Liberty models | within 3 ps of the block | 28 ports within 2.23 ps driven by a BUFx2 and 0.98 ps from an ideal edge, at SS and FF | `make views-check` |
-| Scan shift hold buffers | at most 400 for release 1.2 | 36 (1.1: 2,011) | `make repair-cells`, runs/recovery-1.2.rst |
+| Port wires | no signal port over 5 fF | at most 3.89 fF (s_axis_tvalid), every other port under 0.6 fF | `make port-wires` |
+| Liberty models | within 3 ps of the block | 28 ports within 2.35 ps driven by a BUFx2 and 1.15 ps from an ideal edge, at SS and FF | `make views-check` |
+| Scan shift hold buffers | at most 400 | 164 (1.2: 36) | `make repair-cells` |
 
 ## Releases
 
@@ -58,36 +63,26 @@ that touches them, the power and the drop are estimates.
 | 1.0 | d2f2990 | the layout closed in the frozen outline; SIGNOFF PASS, one own check missed (Liberty models on `s_axis_tvalid`) (runs/release-1.0.rst) |
 | 1.1 | 122ce65 | 1.0 with the port ECO: a buffer at each far port's pin, 264 surplus hold buffers off port paths, no pin or abstract change (runs/eco-1.1.rst, runs/release-1.1.rst) |
 | 1.2 | 3529b03 | the layout rebuilt from placement: scan chains ordered on the clock tree, hold repaired only where it misses, surplus hold buffers and threshold voltages recovered, clock buffers off the rails' dead ends; same RTL, outline, pins and abstract (runs/recovery-1.2.rst, runs/release-1.2.rst) |
+| 1.3 | fc50560 | clock gating: every enable group of four bits or more and each SRAM macro behind an ICG, gates copied beside their flops, synthesis and layout run again; power 43.40 mW (1.2: 73.17); same outline, pins and abstract (runs/power-1.3.rst, runs/release-1.3.rst) |
 
 ## Status
 
-Release 1.2 (commit 3529b03) is the last release signed off in full:
+Release 1.3 (commit fc50560) is the last release signed off in full:
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it ended in
-SIGNOFF PASS with every own check passing. The figures in the table above
-are that run's.
+SIGNOFF PASS with every own check passing, and signoff/pending is empty. The
+figures in the table above are that run's. Later commits on main change
+records and documents only.
 
-Main now holds the clock-gated design meant for release 1.3
-(runs/power-1.3.rst). Synthesis gates every enable group of four bits or
-more, each SRAM macro is clocked through a gate that opens only when it is
-accessed, and the layout was adapted to the deeper clock tree. Its record run
-(`make signoff-run SIGNOFF_FLAGS=--record` on the layout of commit a6a8550)
-gave 28 checks passed and one failed: 43.55 mW at the workload (1.2: 73.17),
-12,232 of 14,827 flops behind a gate, 59,179 cells in the layout (1.2:
-76,851), setup +24.9 ps at func SS, hold +7.7 ps at FF, drop 1.22% on VDD,
-pins and abstract unchanged, route, DRC, LVS, equivalence, gate simulation,
-coverage and mutants passing. It is not signed off, and release 1.3 was not
-run from a clean checkout.
-
-Open on main (signoff/pending lists each):
-- Clock pin slew: 14 flops behind clock gates see up to 63.6 ps at TT
-  against sign-off's 60 ps, so sign-off's clocks check fails.
-- Port wire: `s_axis_tvalid` carries 5.78 fF of wire against 5 fF (1.2:
-  4.93 fF). Its frozen pin stands in the narrow gap between the two staging
-  SRAMs, and the own check port_wires fails.
-- The trial global route from scratch overflows about 3.5 times as many
-  gcells as release 1.2's; the detailed route is clean.
-- The rtl check leaves `u_pivot.issue_valid` on random cycles besides the 52
-  reciprocal points that `make equiv-pivot` proves (runs/equiv-pivot.rst).
+Open, none of them a failed check:
+- The lane gates' own clock pins see up to 154 ps at TT, behind a leaf buffer
+  of the main tree that stands outside the lane strip. Sign-off holds only
+  register and macro clock pins to 60 ps, and the Liberty limit passes
+  (design review G15).
+- The trial global route from scratch of an earlier 1.3 layout overflowed
+  about 3.5 times as many gcells as release 1.2's; it was not run on the
+  released layout, whose detailed route is clean.
+- The rtl check leaves the 52 reciprocal points on random cycles, which
+  `make equiv-pivot` proves (runs/equiv-pivot.rst).
 - The SRAM macros have typical timing views and no power model, so the
   figures that rest on them are estimates.
 
