@@ -392,16 +392,18 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record run of release 1.3 gave the sign-off drops below at 0.7 V; the
-router's estimate is release 1.2's (Static drop of the power grid, and the
-recovery record of release 1.2) and was not made again on this layout. The
-sign-off ir check holds each M7 strap at the supply over its whole length.
+The record run of release 1.3 gave the sign-off drops below at 0.7 V, and
+the CI run of commit 7335cd5, whose flow is release 1.3's, the router's
+estimate once the clock tree stands (runs/ci.rst; Static drop of the power
+grid). The sign-off ir check holds each M7 strap at the supply over its
+whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
-Router's estimate at the  1.54%             1.26%             leaf clock buffers beside
-clock tree                                                    bank 2's east edge
+Router's estimate at the  1.14%             1.08%             (146.0, 57.0) um below bank
+clock tree                                                    3's west edge; u_stage0
+                                                              for VSS
 Sign-off ir check         1.73% (12.1 mV)   1.30% (9.1 mV)    (148.1, 57.0) and (143.9,
                                                               57.2) um, below bank 3's
                                                               west edge

@@ -68,3 +68,11 @@ one of the clock tree stage (First route of the whole top, section Clock
 tree), and it is why ``make signoff`` also proves the final netlist.
 
 On commit b608c34, with the gated design, `bash .ci/run` in a fresh clone with an empty HOME passed in 10 min 24 s.
+
+On commit 7335cd5, the records of release 1.3 (flow files of 8599f79),
+``bash .ci/run`` in a fresh clone with an empty build folder, an empty
+``HOME`` and no other environment than ``PATH`` passed in 11 min 50 s: bench
+15 of 15 with coverage and mutants, the stitched netlist EQUIVALENT, the early
+sign-off run PARTIAL with 5 passed, the drop estimate at the tree 1.14% on VDD
+and 1.08% on VSS within the 2.70% budget, and the Vt mix and floorplan checks
+passing with 3 of 3 planted faults caught.
