@@ -312,7 +312,8 @@ Not run or not met
   record-1.3c leaves the 52 reciprocal points on random cycles, and no other.
 - Congestion: a trial global route from scratch of an earlier 1.3 layout
   overflowed 6,352 gcells on the die (1,365 east of bank 3) against 1,822 in
-  release 1.2; it was not run again on this layout, whose detailed route is
-  clean.
+  release 1.2. On the released layout (``make congestion-compare``) it
+  overflows 2,547 gcells by 2,711 tracks (999 east of bank 3); the detailed
+  route is clean.
 - The SRAM macros have typical timing views and no power model, so the power,
   the drop and every timing figure at their pins are estimates.

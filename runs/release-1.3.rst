@@ -89,6 +89,7 @@ None of these fails a check; each is listed in doc/design_review.rst.
 
 - The lane gates' own clock pins see up to 154 ps at TT behind a leaf buffer
   of the main tree outside the lane strip (G15).
-- The trial global route from scratch was not run on this layout; on an
-  earlier 1.3 layout it overflowed about 3.5 times as many gcells as release
-  1.2's.
+- A trial global route from scratch of this layout (``make
+  congestion-compare``, after the release run) overflows 2,547 gcells by
+  2,711 tracks on the die and 999 gcells east of bank 3 (release 1.2: 1,822
+  gcells, 2,551 tracks); the detailed route is clean.

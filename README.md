@@ -15,8 +15,8 @@ final DEF (`make picture`) of commit fc50560, whose flow files are those of
 8599f79: standard cells coloured by unit, the seven SRAM macros outlined and
 named, the 30 um descriptor band dotted and the pins outside the die.
 runs/ldl_congestion.png maps the congestion of a trial global route from
-scratch (`make congestion-compare`) of an earlier layout of the clock-gating
-work, not of this one. Release 1.2's layout is that of commit 8180657
+scratch of the same layout (`make congestion-compare`, drawn at commit
+7512676). Release 1.2's layout is that of commit 8180657
 (runs/release-1.2.rst).
 
 The specification is doc/plan.rst, the ports and registers are in
@@ -78,9 +78,9 @@ Open, none of them a failed check:
   of the main tree that stands outside the lane strip. Sign-off holds only
   register and macro clock pins to 60 ps, and the Liberty limit passes
   (design review G15).
-- The trial global route from scratch of an earlier 1.3 layout overflowed
-  about 3.5 times as many gcells as release 1.2's; it was not run on the
-  released layout, whose detailed route is clean.
+- A trial global route from scratch of the released layout overflows 2,547
+  gcells by 2,711 tracks (release 1.2: 1,822 gcells, 2,551 tracks), most of
+  them beside bank 3; its detailed route is clean.
 - The rtl check leaves the 52 reciprocal points on random cycles, which
   `make equiv-pivot` proves (runs/equiv-pivot.rst).
 - The SRAM macros have typical timing views and no power model, so the
