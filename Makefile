@@ -170,7 +170,8 @@ signoff-run:
 # Run each own check, and fail only on a miss that signoff/pending does not list
 # A pending row without a colon names an own check.
 OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree views port_wires \
-    clock_gating
+    clock_gating period
+check_period = python3 scripts/check_period.py --negative
 check_equiv_final = $(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
 check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
     --synth $(SYNTH_DIR)/synth.v
@@ -181,7 +182,7 @@ check_reset_netlist = tests/reset/run_reset.sh netlist $(FINAL).v
 check_pivot_loop = python3 tests/unit/pivot/run.py
 check_views = $(MAKE) --no-print-directory views-check
 check_port_wires = $(MAKE) --no-print-directory port-wires
-check_clock_tree = CLOCK_CORNER=TT CLOCK_SDC=$(SDC) CLOCK_DEF=$(SYNTH_DIR)/final.def CLOCK_SPEF=$(FINAL).spef \
+check_clock_tree = CLOCK_CORNER=TT CLOCK_PIN_LIMIT=60 CLOCK_SDC=$(SDC) CLOCK_DEF=$(SYNTH_DIR)/final.def CLOCK_SPEF=$(FINAL).spef \
     openroad -no_init -exit scripts/clock_tree_report.tcl
 check_clock_gating = python3 scripts/clock_gating_count.py --netlist $(FINAL).v --record $(SYNTH_DIR)/synth_registers.tsv \
     --out $(SYNTH_DIR)/own/clock_gating --plant

@@ -22,13 +22,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.072,
-      "target_ns": 1.072
+      "period_ns": 0.937,
+      "target_ns": 0.937
     },
     {
       "port": "clk_cfg",
-      "period_ns": 2.144,
-      "target_ns": 2.144
+      "period_ns": 1.874,
+      "target_ns": 1.874
     }
   ],
   "reset": {
@@ -54,17 +54,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=11",
-      "+test=stall +seed=12",
-      "+test=cases +seed=13",
-      "+test=errors +seed=14",
-      "+test=abort +seed=15",
-      "+test=csr +seed=16",
-      "+test=resets +seed=17 +cfg_phase=1",
-      "+test=minreset +seed=18 +sweep=start",
-      "+test=minreset +seed=19 +sweep=done +cfg_phase=1",
-      "+test=desc +seed=20"
+      "+test=workload +period_ns=0.937",
+      "+test=random +seed=11 +period_ns=0.937",
+      "+test=stall +seed=12 +period_ns=0.937",
+      "+test=cases +seed=13 +period_ns=0.937",
+      "+test=errors +seed=14 +period_ns=0.937",
+      "+test=abort +seed=15 +period_ns=0.937",
+      "+test=csr +seed=16 +period_ns=0.937",
+      "+test=resets +seed=17 +cfg_phase=1 +period_ns=0.937",
+      "+test=minreset +seed=18 +sweep=start +period_ns=0.937",
+      "+test=minreset +seed=19 +sweep=done +cfg_phase=1 +period_ns=0.937",
+      "+test=desc +seed=20 +period_ns=0.937"
     ]
   },
   "spec": "doc/plan.rst",

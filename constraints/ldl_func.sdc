@@ -3,13 +3,17 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name clk_core -period 1072 [get_ports clk_core]
+# The core period is set here alone: every other time in this file that follows it is derived
+# from it, and synthesis, the layout flow and the hand-off constraints read it from here.
+# 937 ps is the 1,066.5 MHz speed grade, a quarter of the LPDDR4X-4266 data rate.
+set core_period 937
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 32 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # clk_cfg is divided from clk_core outside the block and rises with every other clk_core edge,
 # so both are created in phase and timed together, with no clock groups.
-create_clock -name clk_cfg -period 2144 -waveform {0 1072} [get_ports clk_cfg]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports clk_cfg]
 set_clock_uncertainty -setup 45 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
 
@@ -91,6 +95,6 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 # Each reset is asynchronous to both clocks and reaches only the first stage of its own
 # synchronizer, so its setup is bounded to one core period from the pin.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The first synchronizer stage may sample a reset edge late by one cycle, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

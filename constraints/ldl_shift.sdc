@@ -73,7 +73,7 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_out
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 # Both resets are held high during shift but stay asynchronous inputs of their synchronizers,
-# so their setup is bounded to one core period from the pin.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# so their setup is bounded to one shift period of the core clock from the pin.
+set_max_delay [get_property [get_clocks clk_core] period] -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The first synchronizer stage may sample a reset edge late by one cycle, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

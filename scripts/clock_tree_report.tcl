@@ -16,6 +16,10 @@ if {![info exists ::env(CLOCK_SDC)] || ![file readable $::env(CLOCK_SDC)]} { sto
 set sdc $::env(CLOCK_SDC)
 set mode [file rootname [file tail $sdc]]
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
+# Limit of the slew at the clock pin of each register, clock gate and macro, in the library's
+# time unit; none is checked where it is unset.
+set pin_limit [expr {[info exists ::env(CLOCK_PIN_LIMIT)] ? $::env(CLOCK_PIN_LIMIT) : ""}]
+if {$pin_limit ne "" && ![string is double -strict $pin_limit]} { stop "CLOCK_PIN_LIMIT $pin_limit is no number" }
 
 # Read the corner's libraries
 # The SRAM macros have a typical view only, which serves every corner.
@@ -232,6 +236,34 @@ foreach clock $clocks {
     }
     set slews [lsort -real -decreasing -index 0 $slews]
     lassign [lindex $slews 0] worst worst_pin
+
+    # Check the slew at the clock pin of each register, gate and macro against the pin limit
+    if {$pin_limit ne ""} {
+        set pin_slews [dict create {*}[concat {*}[lmap item $slews { list [lindex $item 1] [lindex $item 0] }]]]
+        set clock_pins [lmap item $latencies { lindex $item 1 }]
+        dict for {cell ref} $nodes {
+            if {[string match ICG* $ref]} { lappend clock_pins $cell/CLK }
+        }
+        set pin_over {}
+        set pin_worst 0.0
+        set pin_worst_name ""
+        foreach name [lsort -unique $clock_pins] {
+            if {![dict exists $pin_slews $name]} { stop "$clock reaches the clock pin $name with no slew" }
+            set slew [dict get $pin_slews $name]
+            if {$slew > $pin_worst} {
+                set pin_worst $slew
+                set pin_worst_name $name
+            }
+            if {$slew > $pin_limit} { lappend pin_over [list $slew $name] }
+        }
+        set pin_over [lsort -real -decreasing -index 0 $pin_over]
+        lappend lines [format "         clock pin slew limit %.1f %s: %d register, gate and macro clock pins, worst %.1f %s at %s, %d over" \
+            $pin_limit $unit [llength [lsort -unique $clock_pins]] $pin_worst $unit $pin_worst_name [llength $pin_over]]
+        foreach item [lrange $pin_over 0 [expr {$listed - 1}]] {
+            lappend lines [format "           %8.1f %s  %s" {*}[linsert $item 1 $unit]]
+        }
+        incr failures [llength $pin_over]
+    }
     if {![dict exists $clock_limits $clock]} {
         lappend lines [format "         no clock-path slew limit in the SDC, worst slew %.1f %s at %s over %d pins" $worst $unit $worst_pin [llength $slews]]
         continue
@@ -248,7 +280,7 @@ foreach clock $clocks {
 
 # Report
 if {$failures} {
-    lappend lines "clock tree: FAIL, $failures pins over the clock-path slew limit"
+    lappend lines "clock tree: FAIL, $failures pins over the clock-path or clock pin slew limit"
 } else {
     lappend lines "clock tree: pass"
 }
