@@ -192,6 +192,131 @@ foreach inst [lreverse $gated] {
     incr gated_moved
 }
 puts "cts: $gated_moved buffers behind clock gates moved to their loads, [join_strip] of them join the lane strip"
+
+# Bring the main tree's buffers whose loads lie in the lane strip into it
+# Their loads are the lane and pivot gates and flops, but the tree builder legalized them out of
+# the strip like the buffers behind the gates: one BUFx24 drove 22 lane 0 gates over 98 um of
+# wire, and the gates' clock pins saw up to 154 ps at TT. A buffer at least three quarters of
+# whose loads other than buffers lie in the strip goes to their centre where that lies in the
+# strip, and joins it; a buffer that it drives keeps its place, at the end of the longer wire.
+set strip_leaves 0
+foreach port {clk_core clk_cfg} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set xs {}
+        set ys {}
+        set inside 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![dict exists $existing [$inst getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+                continue
+            }
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+            if {$x >= [$strip_box xMin] && $x < [$strip_box xMax] && $y >= [$strip_box yMin] && $y < [$strip_box yMax]} {
+                incr inside
+            }
+        }
+        if {[llength $xs] == 0 || $inside < 0.75 * [llength $xs]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getGroup] ne "NULL"} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {$x < [$strip_box xMin] || $x >= [$strip_box xMax] || $y < [$strip_box yMin] || $y >= [$strip_box yMax]} continue
+        set master [$driver getMaster]
+        $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $strip addInst $driver
+        incr strip_leaves
+    }
+}
+puts "cts: $strip_leaves buffers of the main trees moved to their loads in the lane strip"
+
+# Split the leaves whose loads lie in two clusters apart
+# The tree builder clusters its sinks by distance, and once gates stand beside their flops a
+# cluster can reach past a macro: one BUFx24 east of bank 3 drove 14 gates in the channel west of
+# it and 13 east of it, and the western gates' clock pins saw 81 ps at TT. The loads of each
+# tree net, buffers aside, are sorted along the wider side of their box; where the widest gap
+# exceeds clock_split_gap, the group on the far side of the gap from the driver gets a buffer of
+# its own at its centre.
+proc split_far_cluster {block net gap_limit master_name} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {$driver eq "" || [llength $loads] < 2 || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set dbu [[$block getDb] getDbuPerMicron]
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set best_gap 0
+    set cut 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set cut $i
+        }
+    }
+    if {$best_gap <= $gap_limit * $dbu} { return 0 }
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    lassign [[$driver findITerm Y] getAvgXY] - driver_x driver_y
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set middle [expr {([lindex $sorted [expr {$cut - 1}] $axis] + [lindex $sorted $cut $axis]) / 2.0}]
+    set far [expr {$driver_at > $middle ? $low : $high}]
+    set pins [lmap load $far { set iterm [lindex $load 2]; set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell $master_name -load_pins [get_pins $pins] -buffer_name clkbuf_split
+    set new_net [[lindex $far 0 2] getNet]
+    set buffer ""
+    foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || $buffer eq $driver} { error "cts: no buffer in front of [llength $far] loads of [$net getName]" }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 0 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]))}]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return [llength $far]
+}
+set split_nets 0
+foreach port {clk_core clk_cfg} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    set nets {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
+        }
+    }
+    foreach net $nets {
+        set moved [split_far_cluster $block $net $clock_split_gap $clock_split_buffer]
+        if {$moved > 0} {
+            puts "cts: [$net getName] split, $moved loads behind a buffer of their own"
+            incr split_nets
+        }
+    }
+}
+puts "cts: $split_nets tree nets split where their loads lie apart"
 detailed_placement
 require_legal_placement
 read_constraints $::env(SDC)
@@ -250,6 +375,37 @@ dict for {name entry} [tree_nets $block clk_core] {
     if {$arrival <= $latest} { lappend taps [list $driver $net $arrival] }
 }
 set sram_gate_master [[ord::get_db] findMaster $sram_clock_gate]
+
+# Connect an SRAM gate to a tap, through a buffer beside the gate where the tap is far
+# A tap 116 um away drove the gate's clock pin over its whole wire, 102 ps at TT against the
+# 60 ps that every gate's clock pin keeps; the buffer takes the wire on its input instead.
+proc feed_sram_gate {gate net distance} {
+    global sram_tap_reach sram_delay_buffer dbu
+    set input [$gate findITerm CLK]
+    $input connect $net
+    if {$distance > $sram_tap_reach * $dbu} {
+        insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_name sram_clock
+    }
+    estimate_parasitics -placement
+}
+proc unfeed_sram_gate {gate} {
+    set input [$gate findITerm CLK]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match sram_clock* [$driver getName]]} {
+        set upstream [[$driver findITerm A] getNet]
+        $input disconnect
+        [$driver findITerm A] disconnect
+        set through [[$driver findITerm Y] getNet]
+        [$driver findITerm Y] disconnect
+        odb::dbInst_destroy $driver
+        if {[llength [$through getITerms]] == 0} { odb::dbNet_destroy $through }
+    } else {
+        $input disconnect
+    }
+}
 foreach entry $srams {
     lassign $entry inst gate
     set name [$inst getName]
@@ -279,14 +435,13 @@ foreach entry $srams {
             }
         }
         if {$best eq ""} break
-        $input connect [lindex $best 1]
-        estimate_parasitics -placement
+        feed_sram_gate $gate [lindex $best 1] $best_distance
         set lead [expr {$register_arrival - [arrival_at $name/clk fast]}]
         if {$chosen eq "" || $lead > [lindex $chosen 0]} {
             set chosen [list $lead $best $best_distance]
         }
         if {$lead >= $sram_clock_lead - $sram_lead_tolerance} break
-        $input disconnect
+        unfeed_sram_gate $gate
         set reserve [expr {$reserve + $sram_clock_lead - $lead}]
     }
     if {$chosen eq ""} { error "cts: no buffer of the tree leads the registers enough to clock $name" }
@@ -294,8 +449,7 @@ foreach entry $srams {
     # Keep the tap with the largest lead where none reached the window
     lassign $chosen lead best best_distance
     if {[$input getNet] eq "NULL"} {
-        $input connect [lindex $best 1]
-        estimate_parasitics -placement
+        feed_sram_gate $gate [lindex $best 1] $best_distance
     }
     for {set step 0} {$step < 16} {incr step} {
         if {$lead <= $sram_clock_lead + $sram_lead_tolerance} break
@@ -389,6 +543,152 @@ dict for {name -} $port_registers {
 }
 puts "cts: [dict size $port_registers] output port registers, $moved_gates of their gates fed from an earlier tap"
 
+# Clock later the gates whose enable comes from an input port
+# An input port's enable arrives its outside delay after the mean clock arrival, while a gate
+# leads its flops by its own delay, so the enable is checked that much ahead of the flops' edge.
+# At 937 ps the stream ports' valid and ready reached the ingress and egress gates 20 to 50 ps
+# short at SS. Such a gate takes the fast threshold voltage, whose setup at SS is 20 to 25 ps
+# shorter (an ICGx4 of RVT asks 60 to 68 ps, of SLVT 36 to 46 ps), and if that is not enough
+# it moves to a later tap of the tree by its shortfall to the ECO's setup
+# margin and a reserve, by at most port_enable_max_shift, and so that a flop of its that is at a
+# port stays within port_clock_late of the mean arrival. The paths that its flops launch are
+# repaired after; in the trial at 937 ps none of them came within 40 ps of the period.
+proc worst_setup {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { return [list inf ""] }
+    set path [lindex $paths 0]
+    set start [get_property $path startpoint]
+    list [get_property $path slack] $start
+}
+proc from_input_port {start} {
+    global port_enable_ports
+    if {$start eq "" || ![get_property $start is_port] || [get_property $start direction] ne "input"} { return 0 }
+    foreach pattern $port_enable_ports {
+        if {[string match $pattern [get_full_name $start]]} { return 1 }
+    }
+    return 0
+}
+proc flops_behind {gate} {
+    set found {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+set core_mean [mean_clock_arrival clk_core slow]
+set target_slack [expr {$eco_setup_margin + $port_enable_reserve}]
+set later_gates 0
+set fast_gates 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set input [$gate findITerm CLK]
+    if {[$input getNet] eq "NULL" || ![dict exists $core_nets [[$input getNet] getName]]} continue
+    lassign [worst_setup -to [get_pins [$gate getName]/ENA]] slack start
+    if {![from_input_port $start] || $slack >= $target_slack} continue
+    # A gate of the fast threshold voltage takes its enable 20 to 25 ps later at SS
+    set fast_master [regsub {_[A-Z]+$} [[$gate getMaster] getName] _$port_gate_vt]
+    if {[[$gate getMaster] getName] ne $fast_master} {
+        $gate swapMaster [[ord::get_db] findMaster $fast_master]
+        estimate_parasitics -placement
+        incr fast_gates
+        lassign [worst_setup -to [get_pins [$gate getName]/ENA]] slack start
+        if {$slack >= $target_slack} continue
+    }
+    set want [expr {$target_slack - $slack}]
+    set room $port_enable_max_shift
+    foreach flop [flops_behind $gate] {
+        set name [$flop getName]
+        set feeder [lindex [worst_setup -to [get_pins $name/D]] 1]
+        set at_port [expr {$feeder ne "" && [get_property $feeder is_port]}]
+        if {[dict exists $port_registers $name] || $at_port} {
+            set room [expr {min($room, $core_mean + $port_clock_late - [arrival_at $name/CLK slow])}]
+        }
+    }
+    set shift [expr {min($want, $room)}]
+    set old_net [$input getNet]
+    set gate_arrival [arrival_at [$gate getName]/CLK slow]
+    lassign [$gate getLocation] gate_x gate_y
+    set old_arrival $gate_arrival
+    foreach tap $taps {
+        if {[lindex $tap 1] eq $old_net} { set old_arrival [lindex $tap 2] }
+    }
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap driver net arrival
+        if {$net eq $old_net || $arrival < $old_arrival + $port_enable_step || $arrival > $old_arrival + $shift} continue
+        lassign [$driver getLocation] x y
+        lappend candidates [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
+    }
+    set moved 0
+    if {$shift >= $port_enable_step} {
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+            set net [lindex $candidate 1]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set gained [expr {[arrival_at [$gate getName]/CLK slow] - $gate_arrival}]
+            if {$gained >= $port_enable_step && $gained <= $shift} {
+                set moved 1
+                break
+            }
+            $input disconnect
+            $input connect $old_net
+        }
+        estimate_parasitics -placement
+    }
+    if {$moved} {
+        incr later_gates
+        puts [format "cts: %s enable %.1f ps from %s, clock %.1f ps later (room %.1f ps)" \
+                  [$gate getName] $slack [get_full_name $start] $gained $room]
+    } else {
+        puts [format "cts: %s enable %.1f ps from %s kept its tap (room %.1f ps)" \
+                  [$gate getName] $slack [get_full_name $start] $room]
+    }
+}
+puts "cts: $later_gates gates with an input port's enable fed from a later tap, $fast_gates made $port_gate_vt"
+
+# Clock later the ungated flops that an input port's data reaches short of the margin
+# A flop without a gate hangs on a leaf of the tree, which comes ahead of the mean arrival by
+# about a gate's delay, since the gated flops set that mean: the ingress state flops were
+# clocked 55 to 71 ps early at SS and took the stream data 9 to 12 ps above the period. Each
+# such flop gets delay buffers in front of its clock pin, by its shortfall to the ECO's setup
+# margin and the reserve, while it stays within port_clock_late of the mean arrival.
+set delayed_flops 0
+foreach flop [$block getInsts] {
+    if {![string match SDF* [[$flop getMaster] getName]]} continue
+    set input [$flop findITerm CLK]
+    if {[$input getNet] eq "NULL" || ![dict exists $core_nets [[$input getNet] getName]]} continue
+    set name [$flop getName]
+    lassign [worst_setup -to [get_pins $name/D]] slack start
+    if {![from_input_port $start] || $slack >= $target_slack} continue
+    set start_arrival [arrival_at $name/CLK slow]
+    set room [expr {min($port_enable_max_shift, $core_mean + $port_clock_late - $start_arrival)}]
+    set shift [expr {min($target_slack - $slack, $room)}]
+    set added 0
+    set step 0.0
+    while {$added < 4 && ($added == 0 ? $shift >= $port_flop_delay_min : $step + ($step / $added) <= $shift)} {
+        insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins $name/CLK] -buffer_name port_clock
+        estimate_parasitics -placement
+        incr added
+        set step [expr {[arrival_at $name/CLK slow] - $start_arrival}]
+    }
+    if {$added > 0} { incr delayed_flops }
+    puts [format "cts: %s data %.1f ps from %s, clock %.1f ps later through %d buffers (room %.1f ps)" \
+              $name $slack [get_full_name $start] $step $added $room]
+}
+puts "cts: $delayed_flops ungated flops at input ports clocked later"
+
 # Read the constraints again with the tree in place
 read_constraints $::env(SDC)
 estimate_parasitics -placement
@@ -434,7 +734,7 @@ foreach inst [$block getInsts] {
 }
 set moved 0
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|clkload|cfg_balance|sram_clock|delaybuf)|\.u_clock_gate\.u_icg$} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|clkload|cfg_balance|sram_clock|port_clock|delaybuf)|\.u_clock_gate\.u_icg$} [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     foreach zone $zones {

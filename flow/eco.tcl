@@ -4,6 +4,60 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 
+# Take up the long wires of the paths under a setup slack
+# Returns how many wires were taken up, each one whose delay on such a path exceeds
+# eco_wire_delay.
+proc take_up_detours {slack_limit} {
+    global eco_wire_delay eco_wire_paths
+    set detours 0
+    foreach path [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count $eco_wire_paths -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property [lindex $previous 0] direction] eq "output"
+                && $arrival - [lindex $previous 1] > $eco_wire_delay} {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr detours
+                }
+            }
+            set previous [list $pin $arrival]
+        }
+    }
+    return $detours
+}
+
+# Route in detail, going on while the violations fall
+proc route_in_detail {} {
+    global stage_out route_iterations route_continuations
+    detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set violations [route_violations $stage_out.drc.rpt]
+    for {set call 1} {$call <= $route_continuations && $violations > 0} {incr call} {
+        puts "eco: $violations violations left, routing on"
+        detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
+        set left [route_violations $stage_out.drc.rpt]
+        if {$left >= $violations} {
+            set violations $left
+            break
+        }
+        set violations $left
+    }
+    return $violations
+}
+
+# Extract the routed wires and time them
+proc time_extracted {} {
+    global platform stage_out corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage_out.spef
+    foreach corner $corners {
+        read_spef -corner $corner $stage_out.spef
+    }
+    read_constraints $::env(SDC)
+}
+
 # Time the routed design on its extracted wires
 set spef [file rootname $stage_in].spef
 foreach corner $corners {
@@ -82,13 +136,32 @@ if {$rerouted} {
     # A gate copy drives its flops itself, and sign-off read up to 66 ps at their pins at TT.
     dict for {name -} $slow_drivers {
         set inst [$block findInst $name]
-        foreach sizes [list $clock_sizes $clock_gate_sizes] {
+        set gate_vt [regsub {^ICG\w+_ASAP7_75t_} [[$inst getMaster] getName] {}]
+        foreach sizes [list $clock_sizes [regsub -all {_R\M} $clock_gate_sizes _$gate_vt]] {
             set size [lsearch -exact $sizes [[$inst getMaster] getName]]
             if {$size >= 0 && $size + 1 < [llength $sizes]} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
             }
         }
     }
+
+    # Give the gates whose enable misses the setup margin the fast threshold voltage
+    # A gate checks its enable ahead of its flops' edge by its own delay and setup, and an ICGx4
+    # of SLVT asks 36 to 46 ps of setup at SS against 60 to 68 ps of RVT. Timing repair leaves
+    # the gates alone, so this round swaps them, on the same footprint and pins; an SRAM's gate
+    # keeps its threshold voltage and with it the SRAM's lead.
+    set fast_gates 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(ICG\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+        if {[string match *u_clock_gate.u_icg [$inst getName]]} continue
+        set enable [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/ENA]
+        if {[llength $enable] != 1} { error "eco: no enable pin on [$inst getName]" }
+        set slack [get_property $enable slack_max]
+        if {![string is double -strict $slack] || $slack >= $eco_setup_margin} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$eco_gate_vt]
+        incr fast_gates
+    }
+    puts "eco: $fast_gates clock gates whose enable missed the setup margin made $eco_gate_vt"
 
     # Repair slew, load, setup and hold
     # Slew and load keep a margin, because sign-off extracts the wires again and the ones
@@ -129,23 +202,7 @@ if {$rerouted} {
     # Lay out again the long wires of the paths under the setup margin
     # Each wire whose delay on such a path exceeds eco_wire_delay was led around a macro or a
     # crowded channel by an earlier route.
-    set detours 0
-    foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count $eco_wire_paths -endpoint_path_count 1] {
-        set previous ""
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property [lindex $previous 0] direction] eq "output"
-                && $arrival - [lindex $previous 1] > $eco_wire_delay} {
-                set net [[sta::sta_to_db_pin $pin] getNet]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr detours
-                }
-            }
-            set previous [list $pin $arrival]
-        }
-    }
+    set detours [take_up_detours $eco_setup_margin]
     puts "eco: wires of $detours nets with a delay over $eco_wire_delay ps on late paths taken up"
     set locked {}
     dict for {name master} $before {
@@ -160,17 +217,27 @@ if {$rerouted} {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
-    detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set violations [route_violations $stage_out.drc.rpt]
-    for {set call 1} {$call <= $route_continuations && $violations > 0} {incr call} {
-        puts "eco: $violations violations left, routing on"
-        detailed_route -output_drc $stage_out.drc.rpt -droute_end_iter $route_iterations -verbose 1
-        set left [route_violations $stage_out.drc.rpt]
-        if {$left >= $violations} {
-            set violations $left
+    route_in_detail
+
+    # Lay out again the wires that this round's own route led around
+    # The incremental route can detour a wire that the repair sized for a short one: in one
+    # round a BUFx2 drove 51 fF where its net had run 18 um, and the round ended 47 ps under
+    # the margin with no round after it. While the extracted result misses the margin, the
+    # long wires of its late paths are taken up and routed again.
+    for {set pass 1} {$pass <= $eco_detour_passes} {incr pass} {
+        time_extracted
+        set worst [sta::worst_slack -max]
+        if {$worst >= $eco_setup_margin} break
+        global_route -start_incremental
+        set taken [take_up_detours $eco_setup_margin]
+        if {$taken == 0} {
+            global_route -end_incremental
             break
         }
-        set violations $left
+        global_route -end_incremental
+        route_in_detail
+        puts [format "eco: pass %d, worst setup %.1f ps, wires of %d nets with a delay over %s ps routed again" \
+                  $pass $worst $taken $eco_wire_delay]
     }
     filler_placement $fill_cells
     global_connect

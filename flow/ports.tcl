@@ -296,19 +296,44 @@ foreach bterm $long_ports {
         south { set y [expr {$y - $inset}] }
         north { set y [expr {$y + $inset}] }
     }
-    set inst [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $port_buffer_sizes 0] \
-                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                  -buffer_name port_buffer -net_name port_net]
-    set inst [$block findInst [get_full_name $inst]]
-    lappend port_buffers $inst
-    lappend rerouted_nets {*}[guard_port_wire $bterm $macro $side]
-    foreach size $port_buffer_sizes {
-        $inst swapMaster [[ord::get_db] findMaster $size]
-        set slew [get_property [get_pins [$inst getName]/Y] slew_max]
-        if {$slew <= $port_buffer_slew} break
+    # An input whose only load is a buffer has that buffer moved to the macro's end, where it
+    # drives the port's logic directly: a new buffer there would drive its wire back up to the
+    # old one at the pin, which cost s_axis_tvalid's paths about 80 ps at 937 ps.
+    set moved ""
+    set loads [port_cells $bterm]
+    if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+        set first [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$first getMaster] getName]] && [$first getPlacementStatus] eq "PLACED"} {
+            set moved $first
+        }
     }
-    puts [format "ports: %s runs beside %s to its end, buffered there by %s (%s), %.1f ps edge" \
-              $name [$macro getName] [$inst getName] [[$inst getMaster] getName] $slew]
+    if {$moved ne ""} {
+        set inst $moved
+        set half [expr {[[$inst getMaster] getWidth] / 2}]
+        $inst setLocation [expr {round($x) - $half}] [expr {round($y)}]
+        set how "moved there"
+    } else {
+        set inst [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $port_buffer_sizes 0] \
+                      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                      -buffer_name port_buffer -net_name port_net]
+        set inst [$block findInst [get_full_name $inst]]
+        set how "buffered there by"
+    }
+    lappend port_buffers $inst
+    lappend rerouted_nets [[[$inst findITerm Y] getNet] getName]
+    lappend rerouted_nets {*}[guard_port_wire $bterm $macro $side]
+    # A moved buffer keeps the size and threshold that timing repair gave it, if its edge is fast
+    # enough; a new one gets the smallest size that makes its edge.
+    set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+    if {$moved eq "" || $slew > $port_buffer_slew} {
+        foreach size $port_buffer_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+            if {$slew <= $port_buffer_slew} break
+        }
+    }
+    puts [format "ports: %s runs beside %s to its end, %s %s (%s), %.1f ps edge" \
+              $name [$macro getName] $how [$inst getName] [[$inst getMaster] getName] $slew]
 }
 
 # Repair slew and load where the change left them over their limits, the port buffers kept

@@ -115,7 +115,7 @@ proc recoverable {inst} {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] ne "CORE"} { return 0 }
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|FILLER|TIE)} $master]} { return 0 }
-    if {[regexp {^(clkbuf|clkload|sram_clock|cfg_balance|delaybuf|input|output|port_buffer)|_clock_buffer$} [$inst getName]]} { return 0 }
+    if {[regexp {^(clkbuf|clkload|sram_clock|port_clock|cfg_balance|delaybuf|input|output|port_buffer)|_clock_buffer$} [$inst getName]]} { return 0 }
     if {[$inst isDoNotTouch]} { return 0 }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

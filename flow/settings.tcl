@@ -72,6 +72,27 @@ set place_density 0.58
 set channel_open 6.0
 set place_seed 1
 set place_draws 4
+# Each draw starts every cell at its unit's anchor (um), the mean cell positions of release 1.3's
+# placement, spread by the distance (um); the first prefix that a cell's name starts with counts.
+# The descriptor pipe's second stage starts at the east edge, where its outputs leave: from the
+# unit's anchor in the west its registers drove the east pins over 200 um and missed the 430 ps
+# outside delay by up to 8 ps at 937 ps. The core reset synchronizer starts at the centre, since
+# its second stage reaches every unit: from the west its path to m_axis_tlast in the east kept
+# 16.8 ps at 937 ps.
+set place_anchors {
+    u_desc_pipe.desc_out_ {214.0 70.0} u_desc_pipe.u_stage2_gate {214.0 70.0}
+    u_core_reset_sync. {112.0 70.0} u_cfg_reset_sync. {17.1 17.6} u_index_unit. {34.7 82.7}
+    u_desc_pipe. {18.4 67.7} u_ingress. {35.6 107.5} u_bank_if. {177.0 77.1} u_egress. {203.7 93.7}
+    u_stage1. {37.9 99.2} u_stage0. {32.6 99.1} u_pivot. {162.3 21.2} u_lane1. {60.0 34.0}
+    u_lane0. {112.5 23.2} u_bank3. {152.1 108.6} u_bank2. {140.9 95.2} u_bank1. {115.9 107.5}
+    u_bank0. {121.0 100.3} u_index. {97.3 101.1} u_ctrl. {136.6 105.6} u_csr. {38.8 65.7}
+    default {112.0 70.0}
+}
+set place_anchor_spread 8.0
+# Registers that drive a far edge's ports go beside their pins after global placement, inset from
+# the edge (um).
+set edge_register_prefixes {u_desc_pipe.desc_out_ u_desc_pipe.stage2_valid}
+set edge_register_inset 6.0
 set place_west_unit u_index_unit.
 set place_east_unit u_bank_if.
 set place_padding 1
@@ -82,7 +103,10 @@ set clock_layers M4-M7
 
 # Clock tree
 # Times are in ps. The SRAMs are clocked ahead of the registers to spare hold buffers at their
-# inputs and give their read paths time.
+# inputs and give their read paths time. At 937 ps the lead of 30 ps at FF (36 ps routed) came to
+# 47 to 78 ps at SS and left the bank address pins 0 ps of setup, while the read paths kept 280 ps
+# and hold into the pins 21 to 40 ps at FF; 20 ps at FF moves about 15 ps of the lead at SS to
+# the address pins and keeps 5 ps of hold into them.
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 80
@@ -90,16 +114,36 @@ set clock_max_slew 50
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_gate_span 30
-set sram_clock_lead 30
+# A tree net whose loads, buffers aside, leave a gap wider than this (um) along the wider side
+# of their box is split there, and the far group gets a buffer of this size.
+set clock_split_gap 15
+set clock_split_buffer BUFx8_ASAP7_75t_R
+set sram_clock_lead 20
 set sram_lead_tolerance 8
 set sram_tap_reserve 15
+# An SRAM gate whose tap stands farther than this (um) is fed through a buffer beside it.
+set sram_tap_reach 30
 set sram_clock_gate ICGx5_ASAP7_75t_R
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_step 15
 # Lateness (ps) over the mean clock arrival at SS past which a port register's gate takes an
-# earlier tap; sign-off allows 53.6 ps, and the routed tree read up to 12 ps later than this stage.
+# earlier tap; sign-off allows 5% of the period (46.9 ps at 937 ps), and the routed tree read up to 12 ps later than this stage.
 set port_clock_late 20
+# A gate whose enable comes from an input port goes to a later tap where its enable misses the
+# ECO's setup margin and this reserve (ps), by at least the step (ps). The routed enables read up
+# to 40 ps worse than this stage's estimate.
+set port_enable_reserve 45
+set port_enable_step 8
+set port_enable_max_shift 60
+# An ungated flop that an input port reaches short of that margin gets delay buffers at its clock
+# pin where its shortfall and its room reach this (ps), about one buffer's delay at SS.
+set port_flop_delay_min 20
+# The ports whose enables are meant: the stream handshakes and data. The scan enable, which
+# also reaches the SRAMs' gates, is constant in function.
+set port_enable_ports {s_axis_* m_axis_*}
+# The threshold voltage of the gates that such an enable reaches short of the margin.
+set port_gate_vt SL
 
 # Repair
 # Before routing, hold is repaired only where it misses on the estimated wires. The clock gap
@@ -122,11 +166,15 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set eco_hold_margin 10
 # Setup margin (ps) of the ECO rounds on the flow's own extraction. The gating checks of the
 # control unit's gates lost 29 ps in the route of the recovery's changes, and sign-off asks for
-# 20 ps in func at SS, which it read about 7 ps better than this extraction in release 1.2.
-set eco_setup_margin 15
+# 20 ps in func at SS, which it read about 7 ps better than this extraction in release 1.2. At 937
+# ps the rounds left 15 endpoints under 15 ps with that margin, so they aim higher.
+set eco_setup_margin 22
 # A wire on a path under that margin whose delay at SS exceeds this (ps) is routed again.
 set eco_wire_delay 40
 set eco_wire_paths 500
+# Passes (each an extraction and an incremental route) in which a round lays out again the wires
+# that its own route led around, while it misses the margin.
+set eco_detour_passes 2
 # Clock pin slew (ps) at the slow corner, on the flow's extraction, over which a leaf driver gets
 # the next size. Sign-off's extraction reads leaf edges slower: with leaves of 20 sinks, 70 ps here
 # left 54 ps at TT against its 60 ps, and leaves of 30 sinks broke it even with 55 ps here.
@@ -138,6 +186,8 @@ set eco_surplus_rounds 60
 # Sign-off read setup 7 ps better than the ECO's own extraction, so paths within this guard of
 # the margin also lose surplus hold buffers.
 set eco_setup_guard 10
+# The threshold voltage that the ECO rounds give a clock gate whose enable misses the margin.
+set eco_gate_vt SL
 
 # Recovery
 # On the extracted design, hold buffers come off where each corner keeps its margin and the guard

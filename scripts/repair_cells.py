@@ -39,6 +39,7 @@ KINDS = [
     ("clkbuf", "clock tree"),
     ("clkload", "clock tree"),
     ("sram_clock", "clock tree"),
+    ("port_clock", "clock tree"),
     ("cfg_balance", "clock tree"),
     ("delaybuf", "clock tree"),
 ]

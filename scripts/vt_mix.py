@@ -31,7 +31,7 @@ MACRO = re.compile(r"^fakeram")
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 INSTANCE = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|sram_clock|cfg_balance)|_clock_buffer$")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|sram_clock|port_clock|cfg_balance)|_clock_buffer$")
 ASIDE_KINDS = (("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")), ("tap", re.compile(r"^TAPCELL")),
                ("SRAM macro", MACRO))
 UNIT_TITLES = {
