@@ -11,13 +11,17 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name clk_core -period 1072 [get_ports clk_core]
+# The core period is set here alone: every other time in this file that follows it is derived
+# from it, and synthesis, the layout flow and the hand-off constraints read it from here.
+# 937 ps is the 1,066.5 MHz speed grade, a quarter of the LPDDR4X-4266 data rate.
+set core_period 937
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 32 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # clk_cfg is divided from clk_core outside the block and rises with every other clk_core edge,
 # so both are created in phase and timed together, with no clock groups.
-create_clock -name clk_cfg -period 2144 -waveform {0 1072} [get_ports clk_cfg]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports clk_cfg]
 set_clock_uncertainty -setup 45 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
 
@@ -42,11 +46,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_ctrl.word_data[6]$_DFFE_PP_/CLK (clk_core), u_csr.job_live[1]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_bank_if.colbuf[0][189]$_DFFE_PP_/CLK (clk_core), u_csr.abort_pulse$_DFF_P_/CLK (clk_cfg)
+# SS: u_ctrl.block_row[5][0]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[6]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_ctrl.block_row[8][2]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[18]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 373.3 early 315.0} clk_cfg {late 430.6 early 380.2}}
-    FF {clk_core {late 213.0 early 182.4} clk_cfg {late 229.0 early 201.3}}
+    SS {clk_core {late 362.5 early 305.6} clk_cfg {late 434.0 early 381.4}}
+    FF {clk_core {late 205.4 early 174.4} clk_cfg {late 231.4 early 203.4}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
@@ -110,7 +114,7 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 # Each reset is asynchronous to both clocks and reaches only the first stage of its own
 # synchronizer, so its setup is bounded to one core period from the pin.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The first synchronizer stage may sample a reset edge late by one cycle, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 

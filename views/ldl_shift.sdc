@@ -39,11 +39,11 @@ set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_ctrl.word_data[6]$_DFFE_PP_/CLK (clk_core), u_csr.job_live[1]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_bank_if.colbuf[0][189]$_DFFE_PP_/CLK (clk_core), u_csr.abort_pulse$_DFF_P_/CLK (clk_cfg)
+# SS: u_ctrl.block_row[5][0]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[6]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_ctrl.block_row[8][2]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[18]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 373.3 early 315.0} clk_cfg {late 430.6 early 380.2}}
-    FF {clk_core {late 213.0 early 182.4} clk_cfg {late 229.0 early 201.3}}
+    SS {clk_core {late 362.5 early 305.6} clk_cfg {late 434.0 early 381.4}}
+    FF {clk_core {late 205.4 early 174.4} clk_cfg {late 231.4 early 203.4}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
@@ -91,7 +91,7 @@ set_output_delay -clock clk_cfg -min [expr {0 - $cfg_outside_early}] $cfg_out
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 # Both resets are held high during shift but stay asynchronous inputs of their synchronizers,
-# so their setup is bounded to one core period from the pin.
-set_max_delay 1072 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# so their setup is bounded to one shift period of the core clock from the pin.
+set_max_delay [get_property [get_clocks clk_core] period] -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # The first synchronizer stage may sample a reset edge late by one cycle, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
