@@ -196,3 +196,14 @@ every pattern (16 seed, 33 correction and 16 error registers), in 43 min
 27 s. ``make equiv-pivot-fault`` on the same netlist found the planted gate by
 every route in 45 s. The release run's rtl check left only the 52 reciprocal
 points on random cycles; ``u_pivot.issue_valid`` was proved there.
+
+Release 1.4 closes the block at 937 ps with a new layout (runs/speed-1.4.rst).
+On the final netlist of its record run (commit 23493be, the layout of ``make
+final`` at commit 0a0a1bc) ``make equiv-pivot`` found all 65 bits equal by
+unit proof and by every pattern (16 seed, 33 correction and 16 error
+registers), in about 52 min, 50 of them in the 2^39 patterns of ``error_2``.
+``make equiv-pivot-fault`` on the same netlist changed remap11950 from an
+XOR2 to an XNOR2 in a copy and found the fault by both routes: the unit proof
+said not equal after 4 s, and the run over every pattern found
+``correction_3[4]`` differing after 24 s. The record run's rtl check left the
+same 52 reciprocal points on random cycles and no other.
