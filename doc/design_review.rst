@@ -570,12 +570,21 @@ These came from the release 1.2 sign-off run and from the layouts of release
        wire, and the gates' clock pins see up to 154 ps at TT (flow timing
        on sign-off's TT extraction). That is within the cells' Liberty limit
        and sign-off holds only register and macro clock pins to 60 ps, but
-       the slow edge adds delay and spread to those gates' branches.
-     - low
-     - Open. Moving the main tree's buffers into the strip moves the long
-       wire to their parents and changes the tree's balance; it was not
-       tried in this release.
-     - Listed here only; no test.
+       the slow edge adds delay and spread to those gates' branches. At 937
+       ps the first layout had 61 gate clock pins over 60 ps at TT, up to
+       138 ps; later trials showed two more causes: a leaf whose 27 gates
+       lay on both sides of bank 3 (81 ps) and an SRAM gate hung on a tap
+       116 um away (102 ps).
+     - medium
+     - Release 1.4: the tree stage moves every main-tree buffer with three
+       quarters of its loads in the strip to their centre, inside the strip;
+       splits a tree net whose loads leave a gap over 15 um, with a BUFx8 for
+       the far group; and feeds an SRAM gate whose tap is over 30 um away
+       through a buffer beside it. The clock tree report checks every
+       register, gate and macro clock pin against CLOCK_PIN_LIMIT.
+     - Own check clock_tree at 60 ps at TT: 16,157 pins, worst 49.6 ps, 0
+       over on the final layout of release 1.4 (seen to fail with 61 pins
+       over on the first 937 ps layout, and with 51 over at a 45 ps limit).
    * - G16
      - Timing repair put an INVx8 and a CKINVDCx20 pair ahead of scan_out[1]'s
        output buffer. The floorplan check traced chains through BUF, INV and
@@ -585,3 +594,48 @@ These came from the release 1.2 sign-off run and from the layouts of release
      - The chain trace follows CKINV cells too, as its clock trace did.
      - Own check floorplan: 8 chains of 2,100 to 2,101 flops and 120 on
        clk_cfg.
+   * - G17
+     - The clock tree doubled to 51 mm of clock wire with a mean insertion of
+       438 ps at SS and 150.7 ps of register spread in the project's report
+       (sign-off clock skew 77.7 ps) in release 1.3. 5% OCV on that
+       insertion costs slack on every path whose launch and capture branches
+       part early, and the spread behind the gates put 1,491 hold buffers on
+       port paths (1.2: 410). At 937 ps the port paths feel it most: an input
+       port's delay counts from the late-derated arrival of the reference
+       register and the capture flop's early one, about 40 ps on 430 ps.
+     - medium
+     - Release 1.4 cut the insertion where it cost setup or hold: gates with
+       a stream port's enable take a later tap and SLVT; the SRAMs' lead
+       comes down to 20 ps at FF; the strip buffers, splits and SRAM gate
+       buffers shorten the worst branches; the descriptor outputs' registers
+       stand at their pins. The tree as a whole was not rebuilt: the mean
+       insertion is 428.4 ps at SS (1.3 netlist and flow at 937 ps: 462.2),
+       the register spread 163.7 ps (153.9), 40.9 mm of routed clock wire
+       (47.6), and 1,250 hold buffers on port paths, 1,022 of them on the
+       descriptor inputs.
+     - Project clock tree report and make repair-cells on the final layout
+       (runs/speed-1.4.rst). The remaining insertion and spread stay open.
+   * - G18
+     - doc/plan.rst's power grid section still said that the adopted layout
+       keeps 0.13% of drop margin at sign-off (2.87%), and runs/signoff.rst
+       describes the first full pass; a reader takes them for the released
+       state.
+     - low
+     - Each figure in the plan's power grid section names its release and
+       run, and the plan states the current ones (release 1.3 and 1.4 from
+       their release runs); runs/signoff.rst says which runs it describes
+       and where the current figures are.
+     - Read against runs/release-1.3.rst and runs/release-1.4.rst.
+   * - G19
+     - The tree stage's rule that feeds a late output-port register's gate
+       from an earlier tap finds port registers through buffers and
+       inverters only, and only gated ones. In a 937 ps trial the descriptor
+       pipe's stage2_valid, which reaches desc_out_valid through an AND gate
+       and hangs on the free clock, came 55.5 ps after the mean at SS and
+       sign-off's port skew failed at 59.0 ps against 46.9 ps.
+     - medium
+     - Release 1.4 places the descriptor outputs' registers beside their
+       pins, which brought stage2_valid within the limit; the rule itself is
+       not widened.
+     - Sign-off clocks, port skew, on the final layout (runs/speed-1.4.rst);
+       the rule is listed here as open.

@@ -11,8 +11,8 @@ Ports
 =========================  ===  =====  ========  ============================
 Port                       Dir  Width  Clock     Use
 =========================  ===  =====  ========  ============================
-clk_core                   in   1                core clock, 1.072 ns
-clk_cfg                    in   1                configuration clock, 2.144 ns
+clk_core                   in   1                core clock, 0.937 ns
+clk_cfg                    in   1                configuration clock, 1.874 ns
 rst_core_n                 in   1                core reset, active low
 rst_cfg_n                  in   1                configuration reset, active low
 s_axis_tdata               in   64     clk_core  ingress data

@@ -5,7 +5,8 @@ Pirapora-LDL factors a sparse symmetric matrix H into L D L^T, where L is
 unit lower triangular and D is diagonal. H is made of 6x6 pose blocks and 3x3
 landmark blocks, with 6x3 and 3x6 blocks between them. The block is one flat
 level, ``ldl``, on ASAP7 with seven SRAM macros. It runs at 933 MHz on
-``clk_core`` and is configured over AXI4-Lite on ``clk_cfg``. Timing is flat
+``clk_core`` by the specification, is closed at 1,066.5 MHz (937 ps) from
+release 1.4 (Speed grade), and is configured over AXI4-Lite on ``clk_cfg``. Timing is flat
 because there is only one level.
 
 This document is the specification. What is seen at the ports and registers
@@ -254,10 +255,13 @@ Clocks and resets
 =========  ========  =========================================  ==============
 Clock      Period    Source                                     Domain
 =========  ========  =========================================  ==============
-clk_core   1.072 ns  port, south edge                           all but CSRs
-clk_cfg    2.144 ns  port, south edge, divided from clk_core     AXI4-Lite,
+clk_core   0.937 ns  port, south edge                           all but CSRs
+clk_cfg    1.874 ns  port, south edge, divided from clk_core     AXI4-Lite,
                      at the chip's clock controller              CSRs, irq
 =========  ========  =========================================  ==============
+
+The specification's periods are 1.072 and 2.144 ns; the block is closed at
+0.937 and 1.874 ns and meets both (Speed grade).
 
 Both clocks rise together on every other rising edge of ``clk_core`` and are
 timed as one synchronous pair. The core takes every command from the CSRs by
@@ -316,8 +320,11 @@ Flops, clock gates, clock buffers, hold buffers and the units off the critical l
 may use LVT in the lanes, the pivot and the bank interface. SLVT is used only
 where repair of the critical paths (FMA multiply, alignment and
 normalization, bank read and bank mux) needs it, and a recovery pass swaps
-cells back where slack allows. The limits are SLVT at most 28% and RVT at
-least 30% of the cells, fill, decap and taps aside.
+cells back where slack allows. From release 1.4 a clock gate whose enable
+misses the setup margin takes SLVT, the stream ports' gates at the tree stage
+and the others in the ECO rounds (Speed grade). The limits are SLVT at most
+28% and RVT at least 30% of the cells, fill, decap and taps aside; the SLVT
+allotment by unit is in Speed grade.
 
 Floorplan
 ---------
@@ -339,20 +346,20 @@ cells, 9,595 um2 of cells and 7,374 um2 of macros). Since the RTL freeze the
 outline is fixed in flow/settings.tcl as 4,145 sites by 520 rows, and the
 floorplan stage stops if a netlist would fill more than 60% of it.
 
-============================  ===================  ==========================
-Size                          Value                Reason
-============================  ===================  ==========================
-Die and core                  223.830 x 140.400 um 54% utilization, 1.6:1,
-                                                   whole rows
-Bank wall                     106.88 um            four 16.72 um banks and
-                                                   two 20 um channels
-Pin keep-out                  1.08 um              five buffers an input
-South strip                   56.4 um tall         die height less the banks
-Lane strip                    wall + 20 um west    lanes and pivot at about
-                              and 60 um east       50% density
-Descriptor band               30 um at mid-height  289 pins on M4 and M6
-Region density limit          70%                  checked in CI
-============================  ===================  ==========================
+============================  ====================  ==========================
+Size                          Value                 Reason
+============================  ====================  ==========================
+Die and core                  223.830 x 140.400 um  54% utilization, 1.6:1,
+                                                    whole rows
+Bank wall                     106.88 um             four 16.72 um banks and
+                                                    two 20 um channels
+Pin keep-out                  1.08 um               five buffers an input
+South strip                   56.4 um tall          die height less the banks
+Lane strip                    wall + 20 um west     lanes and pivot at about
+                              and 60 um east        50% density
+Descriptor band               30 um at mid-height   289 pins on M4 and M6
+Region density limit          70%                   checked in CI
+============================  ====================  ==========================
 
 The bank interface stays in the south strip next to the lanes rather than in
 the channels between the banks, because its traffic to the egress, index and
@@ -364,7 +371,8 @@ Power grid
 ----------
 
 The grid is derived from the block's current at the workload. The second
-whole sign-off run (route-i) measured 74.1 mW, of which the seven macros
+whole sign-off run of the first layout (route-i, before release 1.0) measured
+74.1 mW, of which the seven macros
 draw 22.5 mW by the specification's figures (4.0 mW a bank, 2.5 mW a staging
 SRAM, 1.5 mW for the index). At 0.7 V that is 106 mA, and the cells' 52 mW
 spread over the 24,050 um2 outside the macros give a mean of 3.1 uA/um2. The
@@ -425,21 +433,31 @@ First run of this grid:
   clock tree                1.97%          leaf clock buffers at the foot of bank 3
   routed                    2.10%          leaf clock buffers at the foot of bank 3
   sign-off                  2.42%          clkbuf_leaf_441_clk_core (148.0, 57.5) um
-Adopted layout:
+Releases 1.0 and 1.1:
   clock tree                2.62%          leaf clock buffers at the foot of bank 3
   sign-off                  2.87%          clkbuf_leaf_393_clk_core (148.0, 57.0) um
+Release 1.2, sign-off       1.99%          clock buffers moved off the rails' dead
+                                           ends (runs/release-1.2.rst)
+Release 1.3, sign-off       1.73% (VSS     load_slew13028 (148.1, 57.0) um, below
+                            1.30%)         bank 3 (runs/release-1.3.rst)
+Release 1.4, sign-off       0.53% (VSS     load_slew14294 (129.2, 63.5) um; VSS at
+                            0.57%)         clkbuf_1_0_0_clk_core (133.3, 58.3) um
+                                           (runs/speed-1.4.rst, record-1.4a)
 ==========================  =============  ==========================================
 
 The placement estimate misses the clock tree, whose leaf buffers draw the
-densest current. The worst place is where the rails end at a bank's edge and
+densest current. The worst place was where the rails end at a bank's edge and
 are fed from one side only, by the M5 strap up to 5.4 um away, with a
 cluster of leaf buffers for the bank's wrapper registers at the dead end.
 Sign-off read 1.1 to 1.2 times the estimate at the clock tree. The 2.7%
 budget therefore stops a grid or placement that would clearly break the limit,
-but it cannot promise the limit, and the adopted layout keeps only 0.13% of
-margin at sign-off. M3 straps that fed the dead ends cut the estimate to 1.09%
-but did not route (runs/ir-1.rst). The figures rest on the specification's
-macro powers, since the SRAM models carry no power, and are estimates.
+but it cannot promise the limit: the layout of releases 1.0 and 1.1 kept only
+0.13% of margin at sign-off. From release 1.2 the tree stage moves the clock
+buffers off the rails' dead ends, and the current layout, that of release
+1.4 at 937 ps, reads 0.53% on VDD and 0.57% on VSS at sign-off, 2.4% below
+the limit. M3 straps that fed the dead ends cut the estimate to 1.09% but did
+not route (runs/ir-1.rst). The figures rest on the specification's macro
+powers, since the SRAM models carry no power, and are estimates.
 
 Clock tree
 ----------
@@ -457,9 +475,14 @@ cells outside its group, so it put the buffers behind the lane gates past the
 bank wall, up to 78 um from their flops. Once the tree stands, each buffer
 below a gate moves to the centre of its loads, from the leaves up, and every
 cell that the tree stage adds inside the strip joins the strip's group, gate
-copies among them. The leaf buffers of the main tree that feed the lane gates
-stay outside the strip; the gates' own clock pins see the slow edge that
-follows (design review, G15).
+copies among them. From release 1.4 the main tree's buffers of which three
+quarters of the loads (buffers aside) lie in the strip move to the centre of
+those loads and join it too, a tree net whose loads leave a gap of more than
+15 um along the wider side of their box is split there with a BUFx8 for the
+far group, and each SRAM gate fed from a tap more than 30 um away gets a
+buffer beside it. Every clock pin of a register, a gate or a macro is then
+held to 60 ps at TT, like the registers' (design review, G15; own check
+clock_tree).
 ``clk_cfg`` is built alone and then padded at its root until its mean
 insertion delay matches that of ``clk_core``, since both clocks rise together
 at the pins.
@@ -468,12 +491,12 @@ The SRAMs are clocked ahead of the registers, so that their inputs need no
 hold buffers and their read data has more of the cycle. The tree stage takes
 each SRAM's clock gate off the tree, sizes it to ICGx5 for the macro's 25 fF
 clock pin, moves it beside that pin and hangs it on the nearest tree buffer
-that leads the registers' mean arrival by about 30 ps at FF, with any delay
-buffers ahead of the gate. Its window of 22 to 38 ps was a first aim and not a need. The lead
-that the design needs follows from the slack at the SRAM pins, which changes
-one for one with the lead: hold into the SRAM gains, and setup into it and
-hold out of it lose. On the extracted final layout (runs/route-2.rst) the
-clock tree report gave:
+that leads the registers' mean arrival by the set lead at FF, with any delay
+buffers ahead of the gate. The lead that the design needs follows from the
+slack at the SRAM pins, which changes one for one with the lead: hold into the
+SRAM gains, and setup into it and hold out of it lose. Releases 1.0 to 1.3
+aimed at 30 ps (a window of 22 to 38 ps), and on the extracted final layout of
+release 1.0 (runs/route-2.rst) the clock tree report gave:
 
 ==============  ============  ================  =================  ===============
 SRAM            Lead at FF    Hold into, FF     Setup into, SS     Hold out, FF
@@ -487,11 +510,34 @@ u_stage0        37.6 ps       23.6 ps           355.6 ps           155.3 ps
 u_stage1        37.7 ps       24.3 ps           287.6 ps           154.3 ps
 ==============  ============  ================  =================  ===============
 
-With 10 ps of margin on each slack, the index and staging SRAMs need a lead
-of at least 28 ps at FF, which their hold into the SRAM sets, and the banks
-need none. The lead must stay under about 130 ps at SS, where setup into
-u_bank0 binds (its lead there is 62.4 ps). Every SRAM meets this. These
-figures rest on the typical-only SRAM models and are estimates.
+With 10 ps of margin on each slack, the index and staging SRAMs needed a lead
+of at least 28 ps at FF, which their hold into the SRAM set, and the banks
+none, while the lead had to stay under about 130 ps at SS, where setup into
+u_bank0 bound.
+
+At 937 ps the bound moved: on the 937 ps layout with the 30 ps aim the banks
+led by 47 to 78 ps at SS and their address pins kept 0 ps of setup, while
+their read paths kept 280 ps and hold into every SRAM 21 ps or more at FF.
+Release 1.4 aims at 20 ps at FF (window 12 to 28 ps). The report on its final
+layout (flow extraction, the layout of the record run) gives:
+
+==============  ============  ================  =================  ===============  ===============
+SRAM            Lead at FF    Hold into, FF     Setup into, SS     Lead at SS       Hold out, FF
+==============  ============  ================  =================  ===============  ===============
+u_bank0         20.7 ps       13.4 ps           26.6 ps            21.7 ps          130.6 ps
+u_bank1         33.6 ps       25.5 ps           22.7 ps            47.6 ps          105.4 ps
+u_bank2         35.6 ps       41.7 ps           27.3 ps            46.8 ps          120.6 ps
+u_bank3         22.9 ps       27.8 ps           32.7 ps            37.5 ps          164.1 ps
+u_index         27.3 ps       11.9 ps           131.8 ps           47.3 ps          146.9 ps
+u_stage0        29.1 ps       12.2 ps           298.8 ps           54.6 ps          141.2 ps
+u_stage1        29.2 ps       14.7 ps           319.2 ps           58.7 ps          148.0 ps
+==============  ============  ================  =================  ===============  ===============
+
+Hold into the index and staging SRAMs (11.9 to 14.7 ps) and setup into the
+banks (22.7 to 32.7 ps) now bind on either side, with about 10 ps of room on
+each; the routed leads come out up to 15 ps above the tree stage's aim,
+since the registers' mean moves later once the tree is routed. These figures
+rest on the typical-only SRAM models and are estimates.
 
 Clock gating
 ------------
@@ -582,6 +628,117 @@ Every gate's test enable is on ``scan_en``: the RTL gates by their port, the
 synthesized ones by the scan swap stage, which moves each test pin from its
 tie cell to ``scan_en``. Scan shift therefore clocks every flop, and the gates
 are timed in the ``shift`` mode with the test pin held high.
+
+Speed grade
+-----------
+
+From release 1.4 the block is closed at ``clk_core`` = 937 ps, the 1,066.5
+MHz grade that is a quarter of the LPDDR4X-4266 data rate (1,066.5 MHz is
+937.6 ps). A block closed there also meets the specification's 1,072 ps, so it
+serves both the 933 MHz and the 1,066.5 MHz memory grades. ``clk_cfg`` runs at
+1,874 ps, divided by two and in phase, scan shift stays at 100 MHz, and every
+uncertainty, derate, corner and port delay in picoseconds is as before. The
+functional constraints set the period once (``core_period``); the bench runs
+of design.json take the same period as a plusarg, and the own check
+``period`` compares the two.
+
+The port delays are the neighbours' wires and output stages and do not
+shrink with the period, so each port path's inside share loses the full
+135 ps: 397 ps are left inside for the ingress stream from the mean clock
+arrival, 457 ps for the egress stream and 507 ps for the descriptor bus, less
+the uncertainty and the 5% derate on the clock paths.
+
+Trial of release 1.3 at 937 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's netlist (synthesized at 1,072 ps) was taken through release
+1.3's flow at 937 ps, once to the clock tree and once to the final ECO round,
+and read path by path on the flow's own timing (trial ``t13``, runs/speed-1.4.rst).
+
+At the clock tree, before the repair that follows it, 886 endpoints lay under
++20 ps. 394 of them were gate enables, 338 of these more than 100 ps short:
+the tree stage splits gates into copies beside their flops, and the enable
+nets to the copies (an AND3x1 driving 33 fF, a 502 ps edge) are repaired only
+after it. These are gone after the repair of the next stage and are no class
+of their own. The routed result then had 46 endpoints under +25 ps and 13
+under 0, worst -51.5 ps:
+
+===========================  ======================================  =====  ======  ==================================================
+Class                        Start and end                           Count  Worst   Cause
+===========================  ======================================  =====  ======  ==================================================
+Port paths, ingress          s_axis_tvalid to 8 ingress gate         10     -51.5   Port path: 540 ps outside; gate enables clocked
+                             enables and the 2 state flops                           100 to 160 ps ahead of their flops, RVT gate setup
+                                                                                     60 to 68 ps, the 5% derate on the reference arrival
+Port paths, descriptor out   u_desc_pipe stage 2 to desc_out_*       18     -7.4    Wire across the band: the stage-2 registers sat
+                                                                                     180 to 210 um west of their east pins
+Port paths, resets           u_core_reset_sync stage 2 to            2      -6.7    Wire across the band: the synchronizer in the west,
+                             desc_out_valid, m_axis_tvalid                          its outputs in the east
+Port paths, ready out        u_ingress state to s_axis_tready        1      +1.1    Logic depth behind the state flops
+SRAM address and data        u_ctrl, u_pivot to bank write data      3      +11.1   SRAM access: the banks' clocks lead the registers
+                             pins                                                    by 64 to 78 ps at SS
+Datapath                     u_lane0, u_lane1 FMA stage 1;           11     +15.9   Logic depth; clock spread and OCV on 462 ps of
+                             u_pivot reciprocal; u_ctrl                              insertion
+Gate enables inside          u_ctrl copy state to u_ctrl gates       1      +24.7   Gate enables clocked ahead of their flops, wire
+                                                                                     across the top band
+===========================  ======================================  =====  ======  ==================================================
+
+The lanes' FMA stages, the reciprocal's correction and the bank read and mux,
+which the 1.3 release run put at the head of the 972 endpoints within 150 ps at
+1,072 ps, close at 937 ps on the flow's own repair with the present Vt mix:
+the flow holds them at about +15 to +25 ps, and no RTL retiming is planned.
+
+Planned fixes
+~~~~~~~~~~~~~
+
+- Ingress and egress gate enables: a gate whose enable comes from a stream
+  port and misses the margin at the tree stage takes SLVT (an ICGx4 asks 36 to
+  46 ps of setup at SS against 60 to 68 ps in RVT) and is fed from a later tap
+  of the tree, as far as its flops, which are port registers, stay within
+  20 ps of the mean arrival. The ECO rounds give SLVT to any other gate whose
+  enable misses their margin. No RTL change: the ports' timing is met by cell
+  choice and placement, so the stream protocol stays as it is.
+- Descriptor outputs: the stage-2 registers and the cells between them and
+  their pins go beside the pins after global placement; the long wire becomes
+  the stage-1 to stage-2 path, which has the whole cycle.
+- Resets: the core reset synchronizer starts at the block's centre.
+- SRAM address pins: the SRAMs' lead at FF comes down from 30 to 20 ps, which
+  gives the address pins about 15 ps at SS and keeps hold into the SRAMs.
+- Clock tree: the main tree's buffers whose loads lie in the lane strip move
+  into it, leaves whose loads lie in two clusters apart are split, and each
+  SRAM gate fed from a far tap gets a buffer beside it (design review, G15).
+- ECO rounds: setup margin 22 ps on the flow's extraction, and each round lays
+  out again the wires that its own route led around while it misses the
+  margin.
+- Placement: every cell starts at its unit's anchor, since the 937 ps netlist
+  otherwise swapped the index unit and the bank interface in every draw.
+
+SLVT allotment
+~~~~~~~~~~~~~~
+
+The Vt plan stands: flops, clock buffers and hold buffers RVT, and the units
+off the critical list RVT where repair does not need more. SLVT is allotted by
+unit as a ceiling well within the 28% limit, and the final layout's report by
+unit (views/ldl_vt_mix.rst) is read against it:
+
+================  ==============  ================================================
+Unit              SLVT ceiling    Use
+================  ==============  ================================================
+FMA lanes         15%             multiply, alignment and normalization stages
+Pivot             15%             reciprocal correction
+Bank interface    8%              bank read mux
+Control           10%             copy state to gate enables across the band
+Ingress, egress   15%             stream handshake decode; SLVT gates
+Index, CSRs       5%              none planned
+Descriptor pipe   5%              none planned
+SRAM wrappers     10%             address and write data multiplexers
+Top level         15%             repair at the top level
+Clock tree        0%              RVT
+Timing repair     30%             setup rebuffering on the paths above
+Block             10%             against the 28% limit
+================  ==============  ================================================
+
+Clock gates stay RVT except those whose enable misses the margin, which take
+SLVT as above. RVT stays above 30% with a wide margin.
 
 Lane count
 ----------

@@ -1,6 +1,13 @@
 Whole sign-off runs
 ===================
 
+This record describes the first two whole sign-off runs, of the first
+LANES = 2 layout before release 1.0, and its figures are theirs. The released
+state is in the release records: runs/release-1.4.rst for the current layout
+at 937 ps, with runs/signoff.csv recorded from its record run
+(runs/speed-1.4.rst), and runs/release-1.0.rst to runs/release-1.3.rst for
+the earlier ones.
+
 The routed, filled and ECO'd layout of the LANES = 2 design was given to the
 whole sign-off run twice, in both modes (func and shift), at SS, TT and FF
 with extracted parasitics, with ``-j 4``. Each run took 47 to 49 minutes. The
