@@ -5,8 +5,10 @@ Pirapora-LDL integration notes
 one flat block on ASAP7. It takes a symmetric matrix of pose and landmark
 blocks on a 64-bit AXI4-Stream ingress, one packet per supernode, factors it
 with two binary32 multiply-add lanes and seven SRAM macros, and returns L and D
-by column on a 64-bit egress stream. It runs at 933 MHz on ``clk_core``
-(1.072 ns) and is configured over AXI4-Lite on ``clk_cfg`` at half that rate.
+by column on a 64-bit egress stream. It is closed at 937 ps on ``clk_core``
+(1,066.5 MHz, a quarter of the LPDDR4X-4266 data rate), so it serves the
+specification's 933 MHz (1.072 ns) as well, and it is configured over
+AXI4-Lite on ``clk_cfg`` at half the core rate.
 A 289-bit descriptor bus passes through it in two core cycles. The outline is
 223.830 x 140.400 um (31,426 um2) with its origin at the south-west corner,
 and the block uses the metal layers up to M7.
@@ -15,9 +17,45 @@ What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
 Unless a figure names another run, it was measured on the layout of release
-1.3 (runs/release-1.3.rst), whose record run at commit fc50560 gave the same
-final layout. Measure again on the layout that you receive if it comes from
-another commit (see Clocks).
+1.4 (runs/release-1.4.rst), whose record run at commit 23493be gave the same
+final layout (runs/speed-1.4.rst). Measure again on the layout that you
+receive if it comes from another commit (see Clocks).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 closes the same block at 937 ps (runs/speed-1.4.rst). The RTL,
+the ports and the function are unchanged; the constraints, synthesis and the
+layout were run again. For your top:
+
+- ``clk_core`` is timed at 937 ps and ``clk_cfg`` at 1,874 ps, divided by two
+  and in phase as before. A block closed at 937 ps meets the specification's
+  1,072 ps too, so the same layout serves the 933 MHz and the 1,066.5 MHz
+  memory grades; only the clock you deliver changes. Scan shift stays at
+  100 MHz.
+- Every port delay in picoseconds, the uncertainties and the derates are as
+  in 1.3, counted from the same mean clock arrival, so each port path has
+  135 ps less inside the block and the same outside.
+- No pin moved or changed layer or size, and views/ldl.lef is byte-equal to
+  1.3's. The pin order lists the same places.
+- The clock trees are built again: sign-off's mean arrival of ``clk_core`` is
+  398.6 ps at SS and 213.2 ps at FF (1.3: 409.3 and 221.9 ps), and that of
+  ``clk_cfg`` 413.5 and 221.1 ps (1.3: 411.2 and 218.4 ps). The table under
+  Clocks, the hand-off constraints and the Liberty models carry the new
+  arrivals.
+- The Liberty models views/ldl_ss.lib and views/ldl_ff.lib and the hand-off
+  constraints are written again from the new layout at the 937 ps
+  constraints; they agree with the block's own timing within 2.07 ps.
+- The block draws 45.88 mW at the workload at 1,066.5 MHz with the
+  specification's 22.5 mW for the macros (1.3: 43.40 mW at 933 MHz); the
+  1.4 layout at 933 MHz was not measured. The static drop is 0.53% on VDD and
+  0.57% on VSS (see Power).
+- Setup at sign-off is +26.9 ps at SS and hold +8.7 ps at FF in both modes,
+  at 937 ps.
+- 41 clock gates are SLVT, where a stream port's enable or a long enable
+  path needed the shorter setup; the others stay RVT.
+- In shift mode the resets are bounded by one shift period from their pins
+  (1.3: one functional period), since they are held high there.
 
 Changes in release 1.3
 ----------------------
@@ -175,42 +213,42 @@ south-west corner.
 Clocks
 ------
 
-Derive ``clk_cfg`` (2.144 ns) from ``clk_core`` at your clock controller,
+Derive ``clk_cfg`` (1.874 ns) from ``clk_core`` at your clock controller,
 outside the block, so that it rises with every other rising edge of
 ``clk_core``. The block times the two as one synchronous pair with no clock
 groups, and the paths between its CSRs and its core rely on that phase.
 Deliver both clock ports in phase.
 
-Each clock has its own tree inside the block, with 1,010 buffers and 1,430
-clock gates on ``clk_core`` and 28 buffers and 8 gates on ``clk_cfg``, the
+Each clock has its own tree inside the block, with 882 buffers and 1,445
+clock gates on ``clk_core`` and 26 buffers and 8 gates on ``clk_cfg``, the
 buffers behind the gates included. The SRAMs hang on the ``clk_core`` tree
 ahead of the registers, to give their read paths time and to spare hold
 buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
 delay of ``clk_core`` by buffers at its root.
 
-The table gives the insertion delays from the port on the release 1.3 layout,
+The table gives the insertion delays from the port on the release 1.4 layout,
 with the last ECO stage's extracted parasitics and the functional
 constraints. Minimum, mean and maximum come from the project's clock tree
 report and are late arrivals with the 5% late derate. The last column is
 sign-off's mean arrival, taken midway between early and late over the
-registers by the sign-off command's own procedure, in the record run of 1.3.
+registers by the sign-off command's own procedure, in the record run of 1.4.
 The port budgets count from that figure.
 
 ========  ======  ================  ========  =========  ========  ==============
 Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
                                                                    (ps)
 ========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  332.4     438.2      483.1     409.3
-clk_core  FF      14,712 (7 SRAMs)  184.9     236.8      268.5     221.9
-clk_cfg   SS      122               436.2     437.8      442.5     411.2
-clk_cfg   FF      122               228.9     231.6      234.3     218.4
+clk_core  SS      14,712 (7 SRAMs)  369.7     428.4      533.4     398.6
+clk_core  FF      14,712 (7 SRAMs)  192.5     228.1      289.4     213.2
+clk_cfg   SS      122               435.4     440.0      469.6     413.5
+clk_cfg   FF      122               231.5     234.6      250.8     221.1
 ========  ======  ================  ========  =========  ========  ==============
 
-The earliest ``clk_core`` sinks are the SRAMs, which are clocked ahead of the
-registers' mean by 57 to 106 ps at SS and by 33 to 52 ps at FF. Once routed,
-``clk_cfg`` reaches its registers 0.4 ps earlier than ``clk_core`` at SS and
-5.2 ps earlier at FF in the report's means, and 1.9 ps later and 3.5 ps
-earlier in sign-off's.
+The earliest ``clk_core`` sinks are SRAMs, which are clocked ahead of the
+registers' mean by 22 to 59 ps at SS and by 21 to 36 ps at FF. Once routed,
+``clk_cfg`` reaches its registers 11.6 ps later than ``clk_core`` at SS and
+6.5 ps later at FF in the report's means, and 14.9 ps and 7.9 ps later in
+sign-off's.
 
 Balance your tree so that the registers that exchange data with the block are
 clocked at the sign-off mean of their own clock, at SS and at FF. To measure
@@ -346,7 +384,7 @@ as sign-off does when it times the functional mode.
 
 The chains run through the flops' inverted outputs, so a chain inverts when
 an odd number of inversions lies between its ends. On the layout of commit
-fc50560 (release 1.3) the chains were:
+23493be (release 1.4) the chains were, as in release 1.3:
 
 =====  ========  =====  =========
 Chain  Clock     Flops  Inverting
@@ -368,9 +406,9 @@ complement) through all eight at once at the shift period and compares each
 bit at ``scan_out`` one chain length later, allowing for the chain's
 inversion. It runs without cell delays, so it checks the chains' order and
 connections, and the shift mode's constraints check their timing at sign-off.
-On the netlist of the layout of commit fc50560 all eight chains
-passed with none of their 64 bits wrong, and the own checks of the 1.0, 1.1,
-1.2 and 1.3 runs passed it on their final netlists.
+On the netlist of the layout of commit 23493be all eight chains
+passed with none of their 64 bits wrong, and the own checks of the 1.0 to
+1.4 runs passed it on their final netlists.
 
 Power
 -----
@@ -392,63 +430,65 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record run of release 1.3 gave the sign-off drops below at 0.7 V, and
-the CI run of commit 7335cd5, whose flow is release 1.3's, the router's
-estimate once the clock tree stands (runs/ci.rst; Static drop of the power
-grid). The sign-off ir check holds each M7 strap at the supply over its
-whole length.
+The record run of release 1.4 gave the sign-off drops below at 0.7 V, and
+``make ir-cts`` on its layout the router's estimate once the clock tree
+stands (Static drop of the power grid). The sign-off ir check holds each M7
+strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
-Router's estimate at the  1.14%             1.08%             (146.0, 57.0) um below bank
-clock tree                                                    3's west edge; u_stage0
+Router's estimate at the  0.76%             1.08%             clkbuf_leaf_114_clk_core
+clock tree                                                    (177.9, 73.7) um; u_stage0
                                                               for VSS
-Sign-off ir check         1.73% (12.1 mV)   1.30% (9.1 mV)    (148.1, 57.0) and (143.9,
-                                                              57.2) um, below bank 3's
-                                                              west edge
+Sign-off ir check         0.53% (3.72 mV)   0.57% (3.96 mV)   load_slew14294 (129.2,
+                                                              63.5) um; clkbuf_1_0_0
+                                                              (133.3, 58.3) um for VSS
 ========================  ================  ================  ==========================
 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
-for the index SRAM, 22.5 mW in all) and are estimates. The block drew 43.4 mW
-at the bench's workload in the record run of release 1.3 (release 1.2:
-73.2 mW).
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 45.9 mW
+at the bench's workload at 1,066.5 MHz in the record run of release 1.4
+(release 1.3: 43.4 mW at 933 MHz; release 1.2: 73.2 mW).
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
 from the bumps to those straps, and along M7 between your M8 straps, comes on
-top of it. With the sign-off figures above, your grid has 1.27% (8.9 mV) left
-on VDD and 1.70% (11.9 mV) on VSS at the block. The worst places are where the rails
-end at a macro's side edge and are fed from one side only, so the top's own
-drop there counts most.
+top of it. With the sign-off figures above, your grid has 2.47% (17.3 mV) left
+on VDD and 2.43% (17.0 mV) on VSS at the block. The rails end at each macro's
+side edges and are fed from one side only there, so the top's own drop near
+the macros counts most.
 
 Known misses and estimates
 --------------------------
 
-The whole sign-off run of release 1.3 passed, and every one of the project's
-own checks with it (runs/release-1.3.rst). Two figures stand close to their
-limits:
+The whole sign-off run of release 1.4 passed at 937 ps, and every one of the
+project's own checks with it (runs/release-1.4.rst). Three figures stand close
+to their limits:
 
 - ``s_axis_tvalid``'s pin stands 29 nm west of u_stage1's obstruction, so its
   wire must run 42 um down the macro's edge on M3 before any via fits. Its
   first cell stands where the macro ends, the next M3 track beside the run is
-  kept free of other nets, and the port carries 3.89 fF at the sign-off
-  extraction (limit 5 fF). A move of that pin 0.2 um west, if your floorplan
+  kept free of other nets, and the port carries 3.94 fF on the flow's
+  extraction (limit 5 fF; 3.89 fF at sign-off's in release 1.3). A move of that pin 0.2 um west, if your floorplan
   ever allows one, would free it.
-- The block's hold slack is +8.3 ps at FF, from ``u_desc_pipe.stage1_data``
-  to ``desc_out_data``, between the descriptor pipe's two clock gates. That
-  covers the 4 to 6 ps by which a top's flat timing reads hold inside a block
-  worse than the block alone with little to spare, so time those paths flat
-  at the top.
+- The block's hold slack is +8.7 ps at FF, inside lane 0's tag pipeline.
+  That covers the 4 to 6 ps by which a top's flat timing reads hold inside a
+  block worse than the block alone with little to spare, so time the block
+  flat at the top where you can.
+- The ingress stream's paths have the least setup: +26.9 ps at SS from
+  ``s_axis_tvalid`` into the ingress state, with the specification's 540 ps
+  outside the block. Keep the stream source's clock-to-output and wire within
+  that budget at 937 ps.
 
-The lane gates' own clock pins see up to 154 ps at TT, behind a leaf buffer
-of the main tree that stands outside the lane strip. No limit is broken
-(design review G15).
+Every clock pin of a register, a clock gate or a macro sees at most 49.6 ps at
+TT on the flow's extraction (design review G15, closed in 1.4), and sign-off
+reads the registers' at most 28.3 ps.
 
 The SRAM macros have typical timing views only, derated by 10% at each
 corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the release 1.3 layout met setup by 34.4 ps at SS and hold
-by 8.3 ps at FF. The drop
+sign-off's timing the release 1.4 layout met setup by 26.9 ps at SS and hold
+by 8.7 ps at FF at 937 ps. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.
