@@ -516,7 +516,8 @@ none, while the lead had to stay under about 130 ps at SS, where setup into
 u_bank0 bound.
 
 At 937 ps the bound moved: on the 937 ps layout with the 30 ps aim the banks
-led by 47 to 78 ps at SS and their address pins kept 0 ps of setup, while
+led by 47 to 58 ps at SS (the index and staging SRAMs by 69 to 78 ps) and
+their address pins kept 0 ps of setup, while
 their read paths kept 280 ps and hold into every SRAM 21 ps or more at FF.
 Release 1.4 aims at 20 ps at FF (window 12 to 28 ps). The report on its final
 layout (flow extraction, the layout of the record run) gives:
@@ -769,4 +770,8 @@ faefcb1  ldl_sram_256x128.sv,            Each macro's clock passes an ldl_clock_
 
 The register gates come from synthesis and change no RTL. The RTL is frozen
 again at commit faefcb1 (rtl/ tree 0e12f50f, ``git rev-parse faefcb1:rtl``).
+Release 1.4 lifted the freeze for timing alone, each change to be called for
+by a path report; the 937 ps grade closed by constraints, layout and cell
+choice, and no RTL changed (runs/speed-1.4.rst). The freeze is declared again
+on the same tree, 0e12f50f (``git rev-parse HEAD:rtl``).
 A later RTL change needs a reason from a report, a review or a failing test.

@@ -56,3 +56,18 @@ record-1.3b,0e12f50fb9b6,2,sign-off,,0.00,,0,,,,signoff-run with --record with g
 record-1.3,0e12f50fb9b6,2,sign-off,24.94,0.00,7.69,0,0,10521,59179,signoff-run with --record at a6a8550: SIGNOFF FAIL 28 passed; clocks failed (clock pin slew 63.6 ps at TT on 14 pins); 43.55 mW; drop 1.22%
 record-1.3c,0e12f50fb9b6,2,sign-off,34.42,0.00,8.32,0,0,10436,58188,signoff-run with --record at 8599f79 with the buffers behind gates at their loads and the s_axis_tvalid track guard: SIGNOFF FAIL 28 passed; clocks failed only on three stale pending rows (clock pin slew 44.7 ps at TT); 43.40 mW; drop 1.73%; s_axis_tvalid 3.89 fF
 release-1.3,0e12f50fb9b6,2,sign-off,34.42,0.00,8.32,0,0,10436,58188,make signoff with --release from a clean checkout of fc50560: SIGNOFF PASS 30 passed; own checks all pass; final DEF equal to record-1.3c; 43.40 mW; 44 min
+t13,0e12f50fb9b6,2,last ECO round,-51.08,-203.03,10.09,,0,,,release 1.3's netlist and flow at 937 ps (trial of the speed grade): 46 endpoints under +25 ps; ingress gate enables from s_axis_tvalid -51.5 ps; descriptor outputs -7.4 ps; flow extraction
+t39,0e12f50fb9b6,2,last ECO round,-3.01,-3.01,10.24,,0,,,937 ps netlist with anchored placement and the port stage moving s_axis_tvalid's buffer; SRAM address pins and ingress enables short; 61 gate clock pins over 60 ps at TT
+t40,0e12f50fb9b6,2,last ECO round,8.33,0.00,10.09,,0,,,SRAM lead 20 ps at FF; main-tree buffers into the lane strip; later taps for the stream ports' gates; gate clock pins 56.9 ps at TT
+t41,0e12f50fb9b6,2,last ECO round,22.61,0.00,10.01,,0,,,ECO margin 22 ps; descriptor anchor at the east edge; one leaf across bank 3 gave 81 ps at TT
+t42,0e12f50fb9b6,2,last ECO round,22.11,0.00,10.05,,0,,,reset synchronizer at the centre; leaf splits; an SRAM gate on a tap 116 um away gave 102 ps at TT
+t43,0e12f50fb9b6,2,last ECO round,6.59,0.00,10.10,,0,,,SRAM gates through a buffer beside them; control copy-state enables +6.6 ps
+t44,0e12f50fb9b6,2,last ECO round,-123.20,-2023.19,10.28,,0,,,t41's placement with t43's tree: a detoured enable wire left the control gates at -123 ps
+t45,0e12f50fb9b6,2,last ECO round,-47.67,-47.67,10.09,,0,,,SLVT gates for the stream ports; the last round's own route detoured one wire
+t45b,0e12f50fb9b6,2,last ECO round,25.86,0.00,10.09,,0,,,t45's last round again with the detour pass: +25.9 ps
+t46,0e12f50fb9b6,2,last ECO round,9.62,0.00,10.09,,0,,,t42's placement with SLVT port gates; ingress enables +8.0 ps
+t47,0e12f50fb9b6,2,last ECO round,10.62,0.00,10.16,,0,,,SLVT gates and detour passes in the ECO rounds; descriptor outputs +14.0 ps
+final1,0e12f50fb9b6,2,sign-off,15.07,,7.58,0,,,,make final with t47's settings; signoff run --only timing clocks: slack passed; clocks failed on port skew (stage2_valid 59.0 ps late against 46.9 ps)
+t48,0e12f50fb9b6,2,last ECO round,22.17,0.00,10.07,,0,,,descriptor output registers beside their pins; port enable reserve 45 ps; worst +21.5 ps on the ingress enables
+record-1.4a,0e12f50fb9b6,2,sign-off,26.85,0.00,8.73,0,0,10447,57939,signoff-run with --record at 23493be on make final of 0a0a1bc at 937 ps: SIGNOFF PASS 29 passed; own checks all pass; 45.88 mW; drop 0.53% / 0.57%; port skew 29.9 ps; 56 min
+release-1.4,0e12f50fb9b6,2,sign-off,26.85,0.00,8.73,0,0,10447,57939,make signoff with --release from a clean checkout of 4ee5241: SIGNOFF PASS 30 passed; own checks all pass; final DEF equal to record-1.4a; 45.88 mW; 63 min

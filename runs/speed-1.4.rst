@@ -72,6 +72,14 @@ Pivot loop, <= 13 cycles            11                   11                     
 Own checks                          all pass             all pass                met
 ==================================  ===================  ======================  ========
 
+The drop fell from 1.73% to 0.53% on VDD. The same version of the sign-off
+command, run with ``--only ir`` on release 1.3's layout rebuilt at commit
+b39a507 (final DEF equal to the release's), read 1.733% and 1.296% again, so
+the fall is the layout's: the worst place moved from the rails' dead end below
+bank 3 (load_slew13028 at 148.1, 57.0 um) to load_slew14294 at (129.2, 63.5)
+um on VDD and clkbuf_1_0_0_clk_core at (133.3, 58.3) um on VSS. Why no cell at
+the dead ends draws as much as before was not analysed.
+
 The gate clock pins of release 1.3 are the project's report on its layout
 with sign-off's TT extraction (design review, G15); those of 1.4 are the own
 check clock_tree on the flow's extraction, which checks every register, gate
@@ -125,9 +133,9 @@ own extraction.
 - The port stage moves an input's only buffer to the macro's end (t39):
   55 to 80 ps on ``s_axis_tvalid``'s path, from -51.5 ps to -3.4 ps on the
   worst ingress gate.
-- SRAM lead 20 ps at FF (t40): setup into the bank address pins from -3.0 ps
-  to +38.8 ps at SS (the banks' lead at SS from 47 to 78 ps to 24 to 25 ps);
-  hold into the SRAMs 11.4 ps or more at FF.
+- SRAM lead 20 ps at FF (t40): setup into the banks from -0.4 ps to +38.8 ps
+  at SS in the clock tree report (the banks' lead at SS from 47 to 58 ps to
+  24 to 25 ps); hold into the SRAMs 11.4 ps or more at FF.
 - Main-tree buffers into the lane strip (t40): 61 gate clock pins over 60 ps
   at TT (138 ps) to none (56.9 ps); the worst SS setup moved from -3.0 ps to
   +8.3 ps with the lead change.
@@ -139,7 +147,8 @@ own extraction.
   own route led around left -47.7 ps; routed again, +25.9 ps.
 - SLVT gates for the stream ports' enables (t45, t46) and in the ECO rounds
   (t47): ingress enables from +8.0 ps to +13.2 ps at equal placement, and
-  the control unit's copy-state enables from +6.6 ps to above +26 ps.
+  the control unit's gate enables from +24.3 ps to +30.6 ps (t43: +6.6 ps on
+  another placement).
 - Descriptor registers beside their pins (t48): the desc_out paths from
   +14.0 ps to above +40 ps, and stage2_valid's clock within the port skew
   limit (55.5 ps late in t47; sign-off failed final1 on it at 59.0 ps against
