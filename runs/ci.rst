@@ -7,7 +7,17 @@ stitched netlist with the RTL, the early sign-off run on the stitched DEF,
 the drop estimate once the clock tree stands and the Vt mix and floorplan
 checks, in that order, and stops at the first failure.
 
-It was last measured on commit 21b90d5 (the sign-off record of release 1.2),
+It was last measured on commit 07869a6 (release 1.4 at 937 ps), through
+``bash .ci/run`` in a fresh clone with an empty build folder, an empty
+``HOME`` and no other environment than ``PATH``: the whole run took 17 min
+59 s and passed. The model tests passed (110,014, 34,774,991 and 162 cases),
+the bench step passed 15 of 15 with coverage and mutants (mutants 648 s of
+it), the stitched layout had 8 chains, the equivalence held, the early run
+gave SIGNOFF PARTIAL with 5 passed, the drop estimate at the tree read 0.76%
+on VDD and 1.08% on VSS, and the Vt and floorplan checks passed with their 3
+planted faults caught. Release 1.3's run (commit 7512676) took 11 min 50 s.
+
+Before that it was measured on commit 21b90d5 (the sign-off record of release 1.2),
 through ``bash .ci/run`` in a fresh clone with an empty build folder, an empty
 ``HOME`` and no other environment than ``PATH``. The whole run took 13 min
 37 s and passed, with the results of the table below; the drop estimate read

@@ -76,7 +76,9 @@ with an empty build folder ended in SIGNOFF PASS with every own check passing,
 and signoff/pending is empty. The figures in the table above are that run's.
 Main builds this grade; releases 1.0 to 1.3, closed at 1,072 ps, stay
 buildable from their commits. Later commits on main change records and
-documents only.
+documents only. The CI path (`bash .ci/run`, which runs `make ci`) passed in
+17 min 59 s in a fresh clone of commit 07869a6 with an empty build folder and
+`HOME` (runs/ci.rst).
 
 Open, none of them a failed sign-off check:
 - A trial global route from scratch of the released layout overflows 3,862
@@ -86,7 +88,8 @@ Open, none of them a failed sign-off check:
   its own route check: the nets that the later ECO rounds routed again lay
   98.8 um (0.17%) more wire east of bank 3 than before the port ECO.
 - The clock tree was not rebuilt as a whole: the mean insertion is 428.4 ps
-  at SS and the register spread 163.7 ps in the project's report, sign-off's
+  at SS and its sinks spread over 163.7 ps, the SRAMs' lead included, in the
+  project's report; sign-off's
   clock skew 135.6 ps (1.3: 77.7 ps), with 1,250 hold buffers on port paths
   (design review G17).
 - The tree stage's rule for late output-port registers follows buffers and
