@@ -55,7 +55,10 @@ module ldl_csr #(
     localparam logic [11:0] ADDR_ERR_COL   = 12'h024;
     localparam logic [11:0] ADDR_LIMITS    = 12'h028;
 
-    localparam logic [31:0] ID_VALUE     = 32'h4C44_4C01;
+    // The ID's low byte is the metal revision. Each of its bits comes from a pair of tie cells
+    // that the layout keeps, so that a metal-only change can set it (ldl_rev_bit).
+    localparam logic [23:0] ID_BASE      = 24'h4C_444C;
+    localparam logic [7:0]  ID_REVISION  = 8'h01;
     localparam logic [31:0] LIMITS_VALUE = {7'd0, 9'd256, 8'd0, 8'd85};
 
     localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -94,6 +97,7 @@ module ldl_csr #(
     logic        start_pulse;
     logic        abort_pulse;
     logic        irq_reg;
+    logic [7:0]  id_revision;
 
     logic        core_in_reset;
     logic        write_fire;
@@ -316,6 +320,15 @@ module ldl_csr #(
 
     assign irq = irq_reg & rst_n;
 
+    // Revision bits, one pair of tie cells each
+    for (genvar rev = 0; rev < 8; rev++) begin : g_rev
+        ldl_rev_bit #(
+            .VALUE (ID_REVISION[rev])
+        ) u_rev_bit (
+            .bit_out (id_revision[rev])
+        );
+    end
+
     // Select the read data
     assign status_word = {12'd0, LANES_FIELD, refuse_code, err_code, 3'd0,
                           start_err, core_in_reset, error, done, busy};
@@ -323,7 +336,7 @@ module ldl_csr #(
     always_comb begin
         read_known = 1'b1;
         case (s_axil_araddr)
-            ADDR_ID:        read_word = ID_VALUE;
+            ADDR_ID:        read_word = {ID_BASE, id_revision};
             ADDR_CTRL:      read_word = {29'd0, irq_en, 2'd0};
             ADDR_STATUS:    read_word = status_word;
             ADDR_CLEAR:     read_word = 32'd0;

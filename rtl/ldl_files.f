@@ -1,5 +1,6 @@
 rtl/ldl_reset_sync.sv
 rtl/ldl_clock_gate.sv
+rtl/ldl_rev_bit.sv
 rtl/ldl_sram_256x128.sv
 rtl/ldl_sram_256x64.sv
 rtl/ldl_sram_256x32.sv

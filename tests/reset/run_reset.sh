@@ -29,6 +29,7 @@ case "$mode" in
     {
       echo "$root/tests/reset/reset_tb.sv"
       echo "$root/tb/macros/ICGx1_ASAP7_75t_R.v"
+      echo "$root/tests/models/tie_cells.v"
       ls "$root"/tb/macros/fakeram*.v
       sed -e 's|//.*||' -e '/^\s*$/d' "$list" | sed "s|^|$source_root/|"
     } > "$build/$name/files.f"
