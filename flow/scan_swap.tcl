@@ -91,8 +91,10 @@ foreach inst [$block getInsts] {
     $test_pin connect $scan_enable
     incr opened
 }
+# The revision cells (rtl/ldl_rev_bit.sv) stay, the unused tie of each pair too.
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match *.u_rev_bit.u_tie_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]

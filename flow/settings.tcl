@@ -71,7 +71,7 @@ set ir_drop_budget_pct 2.7
 set place_density 0.58
 set channel_open 6.0
 set place_seed 1
-set place_draws 4
+set place_draws 8
 # Each draw starts every cell at its unit's anchor (um), the mean cell positions of release 1.3's
 # placement, spread by the distance (um); the first prefix that a cell's name starts with counts.
 # The descriptor pipe's second stage starts at the east edge, where its outputs leave: from the
@@ -246,3 +246,24 @@ set scan_arrival_weight 1.0
 if {[info exists ::env(TRIAL_SETTINGS)]} {
     source $::env(TRIAL_SETTINGS)
 }
+
+# Spare cells (doc/plan.rst, Spare cells and metal-only changes)
+# Each cluster holds one of each kind below; its inputs go to tie-low cells, up to
+# spare_tie_fanout pins each. Clusters are chosen so that every standard-cell site lies within
+# spare_reach (um) of each kind, allowing spare_extent for the cluster's own half width.
+set spare_mix {
+    INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+    NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+    AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+    AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 11
+set spare_reach 25.0
+set spare_extent 3.0
+set spare_sample 1.0
+set spare_candidate_step 3.0
+set spare_row_width 4.0
+# A metal-only change routes its nets on these layers alone (doc/plan.rst, Spare cells and
+# metal-only changes).
+set eco_metal_layers M2-M4
