@@ -10,6 +10,7 @@ from collections import defaultdict
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 ASIDE = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_c\d+_")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 REGION_SLACK = 0.05
 
@@ -217,10 +218,14 @@ def check_outline(report, design, sizes, settings, synth_cells, units):
                   f"{100 * utilization:.1f}% of the core from synthesis ({cell_area:.0f} um2 cells,"
                   f" {macro_area:.0f} um2 macros; limit {100 * limit:.0f}%)")
     placed = 0.0
-    for master, *_ in design["components"].values():
+    spares = 0.0
+    for name, (master, *_) in design["components"].items():
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
             placed += sizes[master][0] * sizes[master][1]
-    print(f"note  placed utilization {100 * placed / (width * height):.1f}% with taps and macros")
+            if SPARE.match(name):
+                spares += sizes[master][0] * sizes[master][1]
+    print(f"note  placed utilization {100 * placed / (width * height):.1f}% with taps and macros"
+          + (f", spare cells and their ties {100 * spares / (width * height):.1f}% of the core" if spares else ""))
 
 
 def check_macros(report, design, boxes, pins, sizes, settings, units):

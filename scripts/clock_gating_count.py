@@ -15,6 +15,8 @@ CLOCK_BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SYNTHESIZED_GATE = "clockgate$"
+SPARE = re.compile(r"^spare_c\d+_")
+TIE = re.compile(r"^TIE")
 SPLIT = re.compile(r"_split\d+$")
 SYNCHRONIZER = re.compile(r"reset_sync|_sync\b|sync_ff|synchron")
 HISTOGRAM = [(0, 0), (1, 3), (4, 7), (8, 11), (12, 15), (16, 16), (17, 63), (64, 255), (256, None)]
@@ -273,6 +275,7 @@ class Design:
         self.errors = []
         self.flops = {}
         self.gates = {}
+        self.spares = {}
         self.buffers = 0
         self.clock_buffers = set()
 
@@ -304,9 +307,24 @@ class Design:
                 self.error(instance, f"unknown sequential cell {cell}")
             elif CLOCK_BUFFER.match(cell):
                 self.buffers += 1
+
+        # Set aside tied spare flops
+        # A spare flop that a change has put on a clock counts as any other flop.
+        for name in [name for name in self.flops if SPARE.match(name)]:
+            if self.tied(self.flops[name]):
+                self.spares[name] = self.flops.pop(name)
         for instance in list(self.flops.values()) + list(self.gates.values()):
             if len(instance.pins.get("CLK", [])) != 1 or instance.pins["CLK"][0].startswith("'"):
                 self.error(instance, f"{instance.cell} has its CLK unconnected")
+
+    def tied(self, instance):
+        nets = instance.pins.get("CLK", [])
+        if len(nets) != 1:
+            return False
+        if nets[0].startswith("'"):
+            return True
+        drivers = self.drivers.get(nets[0], [])
+        return len(drivers) == 1 and drivers[0][0] in self.instances and TIE.match(self.instances[drivers[0][0]].cell)
 
     def error(self, instance, message):
         self.errors.append(f"{instance.name} (line {self.line_of(instance.position)}): {message}")
@@ -441,19 +459,31 @@ class Count:
         self.inverted = inverted
         self.behind = Counter(flop_gate.values())
         self.ungated = sorted(name for name in flop_clock if name not in flop_gate)
+        self.spares = len(design.spares)
+
+    def total(self):
+        return len(self.flop_clock) + self.spares
 
     def share(self):
+        """Share of the flops behind a gate, the spare flops counted as ungated."""
+        return len(self.flop_gate) / max(1, self.total())
+
+    def share_without(self):
         return len(self.flop_gate) / max(1, len(self.flop_clock))
 
     def summary(self, clocks):
         lines = [f"{'clock':<10}{'flops':>8}{'gated':>8}{'share':>8}{'gates':>7}"]
-        rows = list(clocks) + ["all"]
-        for clock in rows:
-            flops = [name for name, source in self.flop_clock.items() if clock == "all" or source == clock]
+        for clock in clocks:
+            flops = [name for name, source in self.flop_clock.items() if source == clock]
             gated = sum(1 for name in flops if name in self.flop_gate)
-            gates = sum(1 for source in self.gate_clock.values() if clock == "all" or source == clock)
+            gates = sum(1 for source in self.gate_clock.values() if source == clock)
             share = gated / len(flops) if flops else 0.0
             lines.append(f"{clock:<10}{len(flops):>8}{gated:>8}{share:>8.1%}{gates:>7}")
+        gated = len(self.flop_gate)
+        gates = len(self.gate_clock)
+        lines.append(f"{'spares':<10}{self.spares:>8}{0:>8}{0:>8.1%}{0:>7}")
+        lines.append(f"{'all':<10}{self.total():>8}{gated:>8}{self.share():>8.1%}{gates:>7}")
+        lines.append(f"{'no spares':<10}{len(self.flop_clock):>8}{gated:>8}{self.share_without():>8.1%}{gates:>7}")
         return lines
 
     def units(self):
@@ -680,8 +710,8 @@ def judge(count, args, record, label):
     failures = []
     share = count.share()
     if share < args.min_share:
-        failures.append(f"{len(count.flop_gate)} of {len(count.flop_clock)} flops behind a gate, "
-                        f"{share:.1%}, below {args.min_share:.0%}")
+        failures.append(f"{len(count.flop_gate)} of {count.total()} flops behind a gate, "
+                        f"{share:.1%} with the spare flops counted as ungated, below {args.min_share:.0%}")
     matched = {}
     unlisted = []
     if not args.no_list:
@@ -713,6 +743,8 @@ def write_outputs(out, count, record, matched):
             clocks = ",".join(sorted({count.flop_clock[name] for name in names}))
             number, pattern, reason = matched.get(group, ("-", "-", "no row"))
             handle.write(f"{group}\t{clocks}\t{len(names)}\t{unit(names[0])}\t{pattern}\t{reason}\n")
+        if count.spares:
+            handle.write(f"spare flops\t-\t{count.spares}\tspares\t-\tspare cells, clock pin tied\n")
 
 
 def main():
@@ -735,8 +767,8 @@ def main():
         netlist = Parser(args.netlist).parse()
         print(f"clock_gating: read {len(netlist.instances)} instances of module {netlist.module} from {args.netlist}")
         design = Design(netlist, clocks)
-        print(f"clock_gating: {len(design.flops)} flops, {len(design.gates)} clock gates, "
-              f"{design.buffers} buffers and inverters in all")
+        print(f"clock_gating: {len(design.flops)} flops, {len(design.spares)} spare flops with a tied clock, "
+              f"{len(design.gates)} clock gates, {design.buffers} buffers and inverters in all")
         if design.errors:
             for line in design.errors[:20]:
                 print(f"clock_gating: {line}")
@@ -747,7 +779,8 @@ def main():
         record, record_gate = read_record(args.record) if args.record else ({}, {})
         if args.record:
             known = sum(1 for name in design.flops if name in record)
-            print(f"clock_gating: {args.record} names {known} of the {len(design.flops)} flops")
+            print(f"clock_gating: {args.record} names {known} of the {len(design.flops)} flops"
+                  + (f"; the {len(design.spares)} spare flops are no part of synthesis" if design.spares else ""))
 
         # trace clocks
         count = design.count()
@@ -758,6 +791,9 @@ def main():
         print(f"clock_gating: traced {len(count.flop_clock)} flop clocks and {len(count.gate_clock)} gate clocks "
               f"to {', '.join(clocks)} through {len(design.clock_buffers)} buffers and inverters; "
               f"{count.inverted} flops see an inverted clock")
+        if design.spares:
+            print(f"clock_gating: spares: {len(design.spares)} spare flops ({sorted(design.spares)[0]} and on) have "
+                  "their clock pin tied; they count as ungated flops in the share and stay out of the ungated list")
         for name, above in sorted(count.upstream.items()):
             print(f"clock_gating: gate {name} sits behind gate {above}; its flops count as gated")
         if args.record:
@@ -802,7 +838,7 @@ def main():
             gate = plant_choice(design, count, args.plant)
             planted = design.count(planted=gate)
             print(f"clock_gating: planted: {gate} taken out, its {count.behind[gate]} flops clocked from "
-                  f"{design.gates[gate].pins['CLK'][0]}; {len(planted.flop_gate)} of {len(planted.flop_clock)} "
+                  f"{design.gates[gate].pins['CLK'][0]}; {len(planted.flop_gate)} of {planted.total()} "
                   f"flops behind a gate, {planted.share():.1%}")
             planted_failures, _, unlisted = judge(planted, args, record, "planted: ")
             for line in planted_failures:
@@ -815,8 +851,9 @@ def main():
         return 1
 
     failed = bool(failures) or not caught
-    print(f"clock_gating: {'FAIL' if failed else 'PASS'}, {len(count.flop_gate)} of {len(count.flop_clock)} flops "
-          f"behind a gate ({count.share():.1%})")
+    print(f"clock_gating: {'FAIL' if failed else 'PASS'}, {len(count.flop_gate)} of {count.total()} flops "
+          f"behind a gate ({count.share():.1%}) with the {count.spares} spare flops counted as ungated; "
+          f"{len(count.flop_gate)} of {len(count.flop_clock)} ({count.share_without():.1%}) without them")
     return 1 if failed else 0
 
 

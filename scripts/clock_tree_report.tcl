@@ -20,6 +20,9 @@ set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) 
 # time unit; none is checked where it is unset.
 set pin_limit [expr {[info exists ::env(CLOCK_PIN_LIMIT)] ? $::env(CLOCK_PIN_LIMIT) : ""}]
 if {$pin_limit ne "" && ![string is double -strict $pin_limit]} { stop "CLOCK_PIN_LIMIT $pin_limit is no number" }
+# The register, gate or macro that CLOCK_PLANT names gets its clock pin moved onto a spare tie net
+# in memory, so that the run must fail.
+set plant [expr {[info exists ::env(CLOCK_PLANT)] ? $::env(CLOCK_PLANT) : ""}]
 
 # Read the corner's libraries
 # The SRAM macros have a typical view only, which serves every corner.
@@ -51,6 +54,24 @@ if {[info commands read_def] ne ""} {
     read_verilog $::env(CLOCK_NETLIST)
     link_design ldl
     set source $::env(CLOCK_NETLIST)
+}
+
+# Plant a tied clock pin
+set planted ""
+if {$plant ne ""} {
+    if {[info commands read_def] eq ""} { stop "CLOCK_PLANT needs the layout" }
+    set cell [get_cells -quiet $plant]
+    if {[llength $cell] != 1} { stop "CLOCK_PLANT names no instance $plant" }
+    set inst [sta::sta_to_db_inst $cell]
+    set iterm [$inst findITerm [expr {[get_property $cell ref_name] in $macros ? "clk" : "CLK"}]]
+    if {$iterm eq "NULL"} { stop "CLOCK_PLANT $plant has no clock pin" }
+    set tie_nets [lsort [lmap net [[ord::get_db_block] getNets] {
+        expr {[string match spare_c*_tie_net_* [$net getName]] ? [$net getName] : [continue]}
+    }]]
+    if {![llength $tie_nets]} { stop "no spare tie net to plant $plant on" }
+    $iterm disconnect
+    $iterm connect [[ord::get_db_block] findNet [lindex $tie_nets 0]]
+    set planted "planted:  $plant clock pin moved onto [lindex $tie_nets 0]"
 }
 
 # Read the constraints, keeping every clock-path slew limit they set
@@ -102,6 +123,7 @@ set unit_seconds [sta::time_ui_sta 1.0]
 set unit [expr {abs($unit_seconds - 1e-12) < 1e-15 ? "ps" : (abs($unit_seconds - 1e-9) < 1e-12 ? "ns" : "units")}]
 set clocking [expr {$ideal ? "ideal clocks" : "propagated clocks"}]
 set lines [list "clock tree: $source, mode $mode, corner $corner, $clocking, $wires"]
+if {$planted ne ""} { lappend lines $planted }
 
 # Print a slack, or a dash where nothing is timed
 proc format_slack {slack} {
@@ -154,10 +176,14 @@ proc walk {clock} {
     return [list $pins $leaves $nodes]
 }
 
-set failures 0
+set over_count 0
+set reached {}
 foreach clock $clocks {
     if {[llength [get_clocks -quiet $clock]] == 0} { stop "the SDC defines no clock $clock" }
     lassign [walk $clock] pins leaves nodes
+    dict for {cell ref} $nodes {
+        if {[string match ICG* $ref]} { dict set reached $cell/CLK 1 }
+    }
     set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
 
     # Collect the insertion delay of each register and macro
@@ -178,6 +204,7 @@ foreach clock $clocks {
         lappend latencies [list [expr {$arrival - $rise}] [get_full_name $pin]]
     }
     if {![llength $latencies]} { stop "$clock reaches no register" }
+    foreach item $latencies { dict set reached [lindex $item 1] 1 }
     set latencies [lsort -real -index 0 $latencies]
     lassign [lindex $latencies 0] earliest earliest_pin
     lassign [lindex $latencies end] latest latest_pin
@@ -262,7 +289,7 @@ foreach clock $clocks {
         foreach item [lrange $pin_over 0 [expr {$listed - 1}]] {
             lappend lines [format "           %8.1f %s  %s" {*}[linsert $item 1 $unit]]
         }
-        incr failures [llength $pin_over]
+        incr over_count [llength $pin_over]
     }
     if {![dict exists $clock_limits $clock]} {
         lappend lines [format "         no clock-path slew limit in the SDC, worst slew %.1f %s at %s over %d pins" $worst $unit $worst_pin [llength $slews]]
@@ -275,12 +302,44 @@ foreach clock $clocks {
     foreach item [lrange $over 0 [expr {$listed - 1}]] {
         lappend lines [format "           %8.1f %s  %s" {*}[linsert $item 1 $unit]]
     }
-    incr failures [llength $over]
+    incr over_count [llength $over]
 }
+
+# Sort the unclocked clock pins
+# Spare flops have their clock pin on a spare tie net: they are counted apart and left out of the
+# clock pin limit. Any other register, gate or macro clock pin without a clock fails.
+set register_pins [all_registers -clock_pins]
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[string match */CLK [get_full_name $pin]]} { lappend register_pins $pin }
+    }
+}
+set spare_pins {}
+set unclocked {}
+foreach pin $register_pins {
+    set name [get_full_name $pin]
+    if {[dict exists $reached $name]} continue
+    set net [net_of $pin]
+    set net_name [expr {$net in {"" NULL} ? "no net" : [get_full_name $net]}]
+    if {[regexp {^spare_c[0-9]+_} $name] && [string match spare_c*_tie_net_* $net_name]} {
+        lappend spare_pins $name
+    } else {
+        lappend unclocked [list $name $net_name]
+    }
+}
+lappend lines [format "spares    %d spare flops without a clock, their clock pins on spare tie nets, left out of the clock pin limit%s" \
+    [llength $spare_pins] [expr {[llength $spare_pins] ? ", first [lindex [lsort $spare_pins] 0]" : ""}]]
+lappend lines [format "unclocked %d other register, gate and macro clock pins without a clock, of %d" \
+    [llength $unclocked] [expr {[llength $register_pins] - [llength $spare_pins]}]]
+foreach item [lrange [lsort -index 0 $unclocked] 0 [expr {$listed - 1}]] {
+    lappend lines [format "           %s on %s" {*}$item]
+}
+set failures [expr {$over_count + [llength $unclocked]}]
 
 # Report
 if {$failures} {
-    lappend lines "clock tree: FAIL, $failures pins over the clock-path or clock pin slew limit"
+    lappend lines "clock tree: FAIL, $over_count pins over the clock-path or clock pin slew limit,\
+ [llength $unclocked] clock pins without a clock"
 } else {
     lappend lines "clock tree: pass"
 }

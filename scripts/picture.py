@@ -41,6 +41,7 @@ GROUPS = [
     ("top", "top-level logic", "#bcbd22"),
     ("clock tree", "clock tree", "#3c3c3c"),
     ("repair", "repair cells", "#8f8f8f"),
+    ("spares", "spare cells", "#ff00ff"),
     ("aside", "fill, taps, decap", "#e4e4e4"),
 ]
 PIN_GROUPS = [
@@ -265,6 +266,7 @@ def draw_layout(args):
 
     # Sort the standard cells into groups
     boxes = defaultdict(list)
+    clusters = defaultdict(list)
     unknown = Counter()
     for name, master, x, y, orient in components:
         if vt_mix.MACRO.match(master):
@@ -280,10 +282,13 @@ def draw_layout(args):
         if orient in SWAPPED:
             width, height = height, width
         boxes[group].append((x / units, y / units, x / units + width, y / units + height))
+        if group == "spares":
+            clusters[name.split("_")[1]].append(boxes[group][-1])
     if unknown:
         raise PictureError(f"{sum(unknown.values())} cells without a LEF size, such as {next(iter(unknown))}")
     for key, title, _ in GROUPS:
         print(f"picture: {title}, {len(boxes[key])} cells")
+    print(f"picture: {len(clusters)} spare clusters")
 
     canvas = Canvas()
     group_layers = {}
@@ -291,6 +296,13 @@ def draw_layout(args):
         group_layers[key] = canvas.layer(colour)
         for box in boxes[key]:
             canvas.box(group_layers[key], *box)
+    cluster_layer = canvas.layer("#000000", fill=False, width=2)
+
+    # Frame the spare clusters
+    # A cluster is a few pixels wide at the picture's scale, so a frame marks it.
+    for members in clusters.values():
+        canvas.box(cluster_layer, min(box[0] for box in members) - 1, min(box[1] for box in members) - 1,
+                   max(box[2] for box in members) + 1, max(box[3] for box in members) + 1)
 
     # Macros, die and descriptor band
     draw_outline(canvas, die, macro_boxes(components, sizes, units))
@@ -321,6 +333,7 @@ def draw_layout(args):
     for key, title, _ in GROUPS:
         legend.entry(group_layers[key], title)
     legend.gap()
+    legend.entry(cluster_layer, f"spare cluster, {len(clusters)} in all")
     legend.entry(band_layer, f"descriptor band, {band:g} um")
     legend.entry(pin_layers["other pins"], "clock, reset, scan pins")
     legend.text("other pins in their unit's colour")

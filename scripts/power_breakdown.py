@@ -18,6 +18,7 @@ DEF and the synthesized netlist. Each instance gets one class:
   repair                      cells that layout added, by kind and hold buffers by path class,
                               as scripts/repair_cells.py classifies them
   tie cells                   tie cells that layout added
+  spares                      the spare cells and their tie cells (spare_c*), flops among them
   macros                      the SRAM macros' part of the instance table, and apart from it the
                               power that the sign-off adds to each copy from power.macro_mw of
                               the sign-off limits, which the table does not hold; both are also
@@ -75,6 +76,7 @@ ROWS = [
     ("slew and load repair", "Repair: slew and load", "repair"),
     ("logic rebuilt by setup repair", "Repair: rebuilt logic", "repair"),
     ("tie cell", "Tie cells added by layout", None),
+    ("spares", "Spare cells and their ties", None),
     ("other", "Added cells of no known kind", None),
     ("macro", "Macros, instance table", None),
     ("macro spec", "Macros, specification (power.macro_mw)", None),
@@ -268,6 +270,8 @@ def breakdown(args, plant):
             key = "fill"
         elif cell.startswith(repair_cells.MACROS):
             key = "macro"
+        elif repair_cells.SPARE.match(inst):
+            key = "spares"
         elif CLOCK_GATES.match(cell):
             key = "gates"
         elif REGISTERS.match(cell):
@@ -282,7 +286,7 @@ def breakdown(args, plant):
                 key = "clock"
         classed[inst] = key
         group[inst] = ("macro" if key == "macro" else "clock" if inst in walked else
-                       "sequential" if key in ("registers", "gates") else "combinational")
+                       "sequential" if key in ("registers", "gates") or REGISTERS.match(cell) else "combinational")
         keys = [key]
         if key in PARTS:
             keys.append("repair")

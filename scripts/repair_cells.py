@@ -15,7 +15,8 @@ The classes follow the wiring, not a timing report: a buffer that serves several
 counted once, by the first load found. Synthesized cells whose cell differs in the DEF count as
 resized (a size or a threshold voltage); a flop swapped for its
 scan flop of the same drive is counted apart. The unit is the first name part of the added cell's
-first load, found the same way, or "top" (ports and top-level cells).
+first load, found the same way, or "top" (ports and top-level cells). Spare cells and their tie
+cells (spare_c*) are a kind of their own and belong to no unit.
 """
 
 import argparse
@@ -45,6 +46,7 @@ KINDS = [
 ]
 LEFT_OUT = re.compile(r"^(FILLER|TAPCELL|PHY_|TAP_|fill)", re.I)
 MACROS = ("fakeram",)
+SPARE = re.compile(r"^spare_c\d+_")
 SKIP_MASTERS = re.compile(r"^(FILLER|TAPCELL)")
 
 
@@ -106,6 +108,8 @@ def read_def(path):
 
 
 def kind_of(name, master=""):
+    if SPARE.match(name):
+        return "spare cell"
     if name.endswith("_clock_buffer"):
         return "clock tree"
     if master.startswith("ICG") and re.search(r"_split\d+$", name):
@@ -211,7 +215,7 @@ def classify(synth, cells, nets):
             holds[inst] = cls
             hold_class[cls] += 1
             hold_unit[unit][cls] += 1
-        else:
+        elif kind != "spare cell":
             found = first_load(inst)
             load = found[0] if found else inst
             by_unit[load.split(".")[0] if "." in load else "top"][kind] += 1
@@ -247,7 +251,7 @@ def main():
         return 1
 
     lines = [f"repair_cells: {args.layout} against {args.synth}", ""]
-    lines.append(f"Cells added in layout: {sum(added.values()):,}")
+    lines.append(f"Cells added in layout: {sum(added.values()):,}, of them {added['spare cell']:,} spare cells and their ties")
     for kind, count in added.most_common():
         lines.append(f"  {kind:<32}{count:>7,}")
     lines.append(f"Synthesized cells resized (size or Vt): {sum(resized.values()):,}; removed: {missing:,}; "

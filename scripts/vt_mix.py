@@ -32,12 +32,15 @@ CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 INSTANCE = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|sram_clock|port_clock|cfg_balance)|_clock_buffer$")
+SPARE = re.compile(r"^spare_c\d+_")
+REVISION = re.compile(r"\.u_rev_bit\.u_tie_(high|low)$")
 ASIDE_KINDS = (("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")), ("tap", re.compile(r"^TAPCELL")),
                ("SRAM macro", MACRO))
 UNIT_TITLES = {
     "lanes": "FMA lanes", "pivot": "Pivot", "bank": "Bank interface", "ctrl": "Control", "index": "Index",
     "ingress": "Ingress", "egress": "Egress", "csr": "CSRs", "desc pipe": "Descriptor pipe",
     "wrappers": "SRAM wrappers", "top": "Top level", "clock tree": "Clock tree", "repair": "Timing repair",
+    "spares": "Spare cells",
 }
 
 
@@ -96,6 +99,8 @@ def read_def(path):
 
 
 def unit_of(name, prefixes, synthesized, split_flow=False):
+    if SPARE.match(name):
+        return "spares"
     for prefix, unit in prefixes:
         if name.startswith(prefix):
             return unit
@@ -126,7 +131,7 @@ def tally(cells, prefixes, synthesized, split_flow=False):
 
 def report(counts):
     order = ["lanes", "pivot", "bank", "ctrl", "index", "ingress", "egress", "csr", "desc pipe",
-             "wrappers", "top", "flow"]
+             "wrappers", "top", "flow", "spares"]
     print(f"{'unit':<10} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7}   RVT%   LVT%  SLVT%")
     total = Counter()
     for unit in order + sorted(set(counts) - set(order)):
@@ -167,7 +172,7 @@ def rst_table(header, rows, right=()):
 
 def write_report(path, source, run, counts, aside):
     order = ["lanes", "pivot", "bank", "index", "ctrl", "ingress", "egress", "csr", "desc pipe", "wrappers",
-             "top", "clock tree", "repair"]
+             "top", "clock tree", "repair", "spares"]
     total = Counter()
     rows = []
     for unit in order + sorted(set(counts) - set(order)):
@@ -197,7 +202,9 @@ def write_report(path, source, run, counts, aside):
         "counted except fill, decap and taps, and the SRAM macros are left out too.",
         "A cell belongs to the unit whose instance its name starts with. Cells that the",
         "layout flow added at the top level are split into the clock tree and timing",
-        "repair (buffers, hold buffers and restructured gates).",
+        "repair (buffers, hold buffers and restructured gates). The spare cells and",
+        "their tie cells count as a unit of their own, and the revision cells of the",
+        "ID register count with the CSRs.",
         "",
         f"The design {'meets' if slvt_pass and rvt_pass else 'misses'} the Vt limits:",
         "",
@@ -273,6 +280,12 @@ def main():
         print(f"vt_mix: FAIL, cannot count: {error}")
         return 1
 
+    spares = sum(1 for name, _ in cells if SPARE.match(name))
+    revision = Counter(unit_of(name, prefixes, synthesized) for name, _ in cells if REVISION.search(name))
+    if spares or revision:
+        print(f"vt_mix: {spares} spare and spare tie cells count as the unit spares; "
+              + (", ".join(f"{count} revision cells in {unit}" for unit, count in sorted(revision.items()))
+                 or "no revision cells"))
     total, cells = report(counts)
     if args.report:
         met = write_report(args.report, path, args.run, counts, aside)
