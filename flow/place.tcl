@@ -109,9 +109,105 @@ proc seed_at_anchors {block anchors spread seed} {
     }
     return $seeded
 }
+# Find each unit's anchor in the floorplan
+proc anchor_point {block rule} {
+    global wall_west wall_east wall_south
+    set dbu [[$block getDb] getDbuPerMicron]
+    set die [$block getDieArea]
+    set strip [lindex [[$block findRegion lane_strip] getBoundaries] 0]
+    lassign $rule kind
+    switch $kind {
+        centre {
+            return [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
+        }
+        pins {
+            lassign $rule kind pattern inset
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach bterm [$block getBTerms] {
+                if {![string match $pattern [string map {\\ {}} [$bterm getName]]]} continue
+                lassign [$bterm getFirstPinLocation] found x y
+                if {!$found} continue
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            if {$count == 0} { error "place: no pin matches $pattern" }
+            set x [expr {$sum_x / $count / $dbu}]
+            set y [expr {$sum_y / $count / $dbu}]
+            set x0 [expr {[$die xMin] / double($dbu)}]
+            set x1 [expr {[$die xMax] / double($dbu)}]
+            set y0 [expr {[$die yMin] / double($dbu)}]
+            set y1 [expr {[$die yMax] / double($dbu)}]
+            set edge [lindex [lsort -real -index 0 [list [list [expr {$x - $x0}] W] [list [expr {$x1 - $x}] E] \
+                [list [expr {$y - $y0}] S] [list [expr {$y1 - $y}] N]]] 0 1]
+            switch $edge {
+                W { set x [expr {$x0 + $inset}] }
+                E { set x [expr {$x1 - $inset}] }
+                S { set y [expr {$y0 + $inset}] }
+                N { set y [expr {$y1 - $inset}] }
+            }
+            return [list $x $y]
+        }
+        macro {
+            lassign $rule kind name offset
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "place: no macro $name" }
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set box [$iterm getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+            set x [expr {$sum_x / $count / $dbu}]
+            set y [expr {$sum_y / $count / $dbu}]
+            set box [$inst getBBox]
+            set outward [expr {abs($x - [$box xMin] / double($dbu)) < abs($x - [$box xMax] / double($dbu)) ? -1 : 1}]
+            return [list [expr {$x + $outward * $offset}] $y]
+        }
+        mean {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach part [lrange $rule 1 end] {
+                lassign [anchor_point $block $part] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [expr {[llength $rule] - 1}]
+            return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+        region {
+            lassign $rule kind side
+            set x0 [expr {($side eq "west" ? [$die xMin] : $wall_east) / double($dbu)}]
+            set x1 [expr {($side eq "west" ? $wall_west : [$die xMax]) / double($dbu)}]
+            set y0 [expr {[$strip yMax] / double($dbu)}]
+            set y1 [expr {[$die yMax] / double($dbu)}]
+            return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+        strip {
+            lassign $rule kind fraction
+            set x [expr {([$strip xMin] + $fraction * ([$strip xMax] - [$strip xMin])) / $dbu}]
+            set y [expr {([$strip yMin] + [$strip yMax]) / 2.0 / $dbu}]
+            return [list $x $y]
+        }
+        default { error "place: anchor rule $rule is none of centre, pins, macro, mean, region and strip" }
+    }
+}
+set anchors {}
+dict for {prefix rule} $place_anchors {
+    set point [anchor_point $block $rule]
+    dict set anchors $prefix $point
+    puts [format "place: %s anchored at %.1f %.1f um (%s)" $prefix {*}$point $rule]
+}
+
 set seed $place_seed
 for {set draw 0} {$draw < $place_draws} {incr draw} {
-    set seeded [seed_at_anchors $block $place_anchors $place_anchor_spread $seed]
+    set seeded [seed_at_anchors $block $anchors $place_anchor_spread $seed]
     puts "place: $seeded cells start at their units' anchors"
     global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density \
         -random_seed $seed

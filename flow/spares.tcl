@@ -222,10 +222,10 @@ puts "spares: [llength $revision_cells] revision cells in pairs beside their loa
 set samples [open $stage_out.samples.tsv w]
 set step [expr {round($spare_sample * $dbu)}]
 set sample_count 0
-set row_index 0
+set first_row [lindex $rows 0 0]
 foreach row $rows {
     lassign $row y orient x0 x1
-    if {[incr row_index] % 4 != 0} continue
+    if {(($y - $first_row) / $height) % 4 != 0} continue
     for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
         if {[is_free $y $x [expr {$x + $site}]]} {
             puts $samples "$x\t[expr {$y + $height / 2}]"
