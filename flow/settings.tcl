@@ -72,35 +72,27 @@ set place_density 0.58
 set channel_open 6.0
 set place_seed 1
 set place_draws 8
-# Each draw starts every cell at its unit's anchor, spread by place_anchor_spread (um); the first
-# prefix that a cell's name starts with counts. Anchors are found in the floorplan by query:
-#   pins PATTERN INSET     the pins' centre, INSET um into the core
-#   macro NAME OFFSET      the centre of a macro's pins, OFFSET um out from its pin edge
-#   mean RULE ..          the mean of the points of several rules
-#   region west|east       the centre of the region beside the bank wall, above the lane strip
-#   strip FRACTION         that fraction of the lane strip's width from its west end, mid-height
-#   centre                 the die's centre
-# Floorplan decisions: the descriptor pipe's second stage starts at the east pins, where its
-# outputs leave (from the west its registers missed the 430 ps outside delay by up to 8 ps at
-# 937 ps), and the core reset synchronizer at the centre, since its second stage reaches every
-# unit. The others follow the data flow: each SRAM wrapper at its macro's pins, the index unit
-# among the index and staging SRAMs that it reads, the ingress, CSRs and descriptor pipe at their
-# pins (the CSRs above the strip, which is closed to them), the configuration reset with the
-# CSRs that it resets, the egress in the east region under its pins, the bank interface between
-# the banks' pins and the egress, the control among the banks that it addresses, and in the
-# strip lane 1, lane 0 and the pivot from west to east, the pivot nearest the bank interface.
+# Each draw starts every cell at its unit's anchor (um), spread by the distance (um); the first
+# prefix that a cell's name starts with counts.
+# Four anchors are floorplan decisions. The descriptor pipe's second stage starts at the east
+# edge, where its outputs leave: from the unit's anchor in the west its registers drove the east
+# pins over 200 um and missed the 430 ps outside delay by up to 8 ps at 937 ps. The core reset
+# synchronizer starts at the centre, since its second stage reaches every unit: from the west its
+# path to m_axis_tlast in the east kept 16.8 ps at 937 ps. The index unit starts in the west
+# beside its SRAM and the staging SRAMs, and the bank interface east of the wall, as the
+# floorplan places them.
+# The others are release 1.3's mean cell positions. Anchors found from the pins, the macros'
+# pins and the regions in their place put the index unit east in every draw, and with the
+# control and bank interface held east of the wall they closed the flow at +16.3 ps against
+# +29.4 ps (runs/eco-1.5.rst, Placement anchors).
 set place_anchors {
-    u_desc_pipe.desc_out_ {pins desc_out_* 10} u_desc_pipe.u_stage2_gate {pins desc_out_* 10}
-    u_core_reset_sync. {centre} u_desc_pipe. {pins desc_in_* 15}
-    u_cfg_reset_sync. {pins s_axil_* 66} u_csr. {pins s_axil_* 66} u_ingress. {pins s_axis_* 30}
-    u_stage0. {macro u_stage0.u_ram 5} u_stage1. {macro u_stage1.u_ram 5} u_index. {macro u_index.u_ram 5}
-    u_bank0. {macro u_bank0.u_ram 5} u_bank1. {macro u_bank1.u_ram 5}
-    u_bank2. {macro u_bank2.u_ram 5} u_bank3. {macro u_bank3.u_ram 5}
-    u_index_unit. {mean {macro u_index.u_ram 0} {macro u_stage0.u_ram 0} {macro u_stage1.u_ram 0}}
-    u_ctrl. {mean {macro u_bank2.u_ram 0} {macro u_bank3.u_ram 0}}
-    u_egress. {region east} u_bank_if. {mean {macro u_bank3.u_ram 0} {region east} {strip 1.0}}
-    u_lane1. {strip 0.2} u_lane0. {strip 0.5} u_pivot. {strip 0.8}
-    default {centre}
+    u_desc_pipe.desc_out_ {214.0 70.0} u_desc_pipe.u_stage2_gate {214.0 70.0}
+    u_core_reset_sync. {112.0 70.0} u_cfg_reset_sync. {17.1 17.6} u_index_unit. {34.7 82.7}
+    u_desc_pipe. {18.4 67.7} u_ingress. {35.6 107.5} u_bank_if. {177.0 77.1} u_egress. {203.7 93.7}
+    u_stage1. {37.9 99.2} u_stage0. {32.6 99.1} u_pivot. {162.3 21.2} u_lane1. {60.0 34.0}
+    u_lane0. {112.5 23.2} u_bank3. {152.1 108.6} u_bank2. {140.9 95.2} u_bank1. {115.9 107.5}
+    u_bank0. {121.0 100.3} u_index. {97.3 101.1} u_ctrl. {136.6 105.6} u_csr. {38.8 65.7}
+    default {112.0 70.0}
 }
 set place_anchor_spread 8.0
 # Registers that drive a far edge's ports go beside their pins after global placement, inset from
