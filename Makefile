@@ -2,7 +2,7 @@
 
 include flow/settings.mk
 include tools/tools.mk
--include flow/views.mk flow/handoff.mk flow/equiv.mk
+-include flow/views.mk flow/handoff.mk flow/equiv.mk eco/eco.mk
 
 SHELL = /bin/bash
 .PHONY: all model cases bench synth floorplan stitched place congestion pictures equiv-placed early \
@@ -133,6 +133,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) ir-cts
 	$(MAKE) checks-placed
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF) -j 4 --only lock,design,bench --out build/signoff-eco-ci
 
 # Final layout and its GDS
 final: $(SYNTH_DIR)/final.def $(SYNTH_DIR)/final.gds
@@ -160,9 +162,10 @@ clock-gating-synth: $(SYNTH_DIR)/synth.v
 	    --out $(SYNTH_DIR)/own/clock_gating_synth --plant
 
 # Sign-off: the views, the whole run, then the own checks of the final layout, each run whatever
-# the others give
+# the others give; then the same for the metal ECO on that layout (eco/eco.mk)
 signoff: final
-	@status=0; $(MAKE) views || status=1; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
+	@status=0; $(MAKE) views || status=1; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; \
+	    $(MAKE) eco-signoff || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -170,8 +173,9 @@ signoff-run:
 # Run each own check, and fail only on a miss that signoff/pending does not list
 # A pending row without a colon names an own check.
 OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree views port_wires \
-    clock_gating period
+    clock_gating period spares
 check_period = python3 scripts/check_period.py --negative
+check_spares = python3 scripts/spare_map.py --def $(SYNTH_DIR)/final.def --revision 0x01 --negative
 check_equiv_final = $(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
 check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
     --synth $(SYNTH_DIR)/synth.v

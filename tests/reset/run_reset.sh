@@ -7,6 +7,8 @@ cd "$root"
 source tools/sim_hooks.sh
 
 mode=${1:-rtl}
+# A patched copy of the bench can stand in, for a metal ECO that changes what it reads
+bench=${RESET_BENCH:-$root/tests/reset/reset_tb.sv}
 build=${BUILD:-$root/build/checks/reset}
 
 runs=(
@@ -27,7 +29,7 @@ case "$mode" in
     [ -f "$list" ] || { echo "reset: no file list $list"; exit 1; }
     mkdir -p "$build/$name"
     {
-      echo "$root/tests/reset/reset_tb.sv"
+      echo "$bench"
       echo "$root/tb/macros/ICGx1_ASAP7_75t_R.v"
       echo "$root/tests/models/tie_cells.v"
       ls "$root"/tb/macros/fakeram*.v
@@ -43,7 +45,7 @@ case "$mode" in
     mkdir -p "$build/$name"
     python3 tests/scan/cell_models.py --out "$build/$name/cells.v" --netlist "$netlist" || exit 1
     {
-      echo "$root/tests/reset/reset_tb.sv"
+      echo "$bench"
       echo "$netlist"
       ls "$root"/tb/macros/fakeram*.v
       echo "$build/$name/cells.v"
