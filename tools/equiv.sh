@@ -38,7 +38,8 @@ done
 echo "equiv: reference of $file_list"
 cd "$work"
 box_libs=()
-for lib in in/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib in/fakeram_256x128.lib in/fakeram_256x64.lib \
+for lib in in/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib in/SIMPLE_RVT_SS_nldm_211120.lib \
+           in/fakeram_256x128.lib in/fakeram_256x64.lib \
            in/fakeram7_256x32.lib; do
     box_libs+=(--lib "$lib")
 done
