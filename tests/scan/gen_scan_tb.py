@@ -448,7 +448,11 @@ def main():
         problems.append(f"{len(left_out)} scan flops on no chain, first {left_out[:3]}")
     synchronizers = sorted(name for name in plain_flops if re.match(r"^u_(core|cfg)_reset_sync\.", name))
     print(f"gen_scan_tb: {len(synchronizers)} synchronizer flops stay out of the chains: {', '.join(synchronizers)}")
-    unswapped = sorted(plain_flops - set(synchronizers))
+    # Spare flops stay out while their clock pin is on a spare tie net
+    spares = sorted(name for name in plain_flops
+                    if name.startswith("spare_c") and re.match(r"^spare_c\d+_tie_net_\d+$", str(design.pins[name].get("CLK"))))
+    print(f"gen_scan_tb: {len(spares)} spare flops with tied clocks stay out of the chains")
+    unswapped = sorted(plain_flops - set(synchronizers) - set(spares))
     if unswapped:
         problems.append(f"{len(unswapped)} plain flops outside the synchronizers, first {unswapped[:3]}")
     if problems:
