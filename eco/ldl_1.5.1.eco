@@ -1,7 +1,7 @@
 # Release 1.5.1: metal-only ECO on release 1.5's routed layout
 #
 # action    instance                   pin       net                    before         reason
-untie       spare_c26_and2x2_7         -         -                      -              spare AND2 for the interrupt term, 9.3 um from the AOI211 that it feeds
+untie       spare_c26_and2x2_7         -         -                      -              spare AND2 for the interrupt term, 9.4 um from the AOI211 that it feeds
 connect     spare_c26_and2x2_7         A         u_csr._059_            -              ERROR flop's inverted output
 connect     spare_c26_and2x2_7         B         u_csr._060_            -              START_ERR flop's inverted output
 connect     spare_c26_and2x2_7         Y         eco_irq_no_error       -              neither ERROR nor START_ERR

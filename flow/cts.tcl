@@ -280,6 +280,13 @@ proc split_far_cluster {block net gap_limit master_name} {
     set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
     set middle [expr {([lindex $sorted [expr {$cut - 1}] $axis] + [lindex $sorted $cut $axis]) / 2.0}]
     set far [expr {$driver_at > $middle ? $low : $high}]
+
+    # Leave a lone register on its net
+    # A buffer in front of one flop delays that flop alone: split off so, the ingress's
+    # write_valid, a port register, came 49.2 ps after the mean at SS, over sign-off's 46.9 ps
+    # port skew, while a register's clock pin meets the slew limit on the longer wire.
+    set lone [[[lindex $far 0 2] getInst] getMaster]
+    if {[llength $far] == 1 && [regexp {^(SDF|DFF)} [$lone getName]]} { return 0 }
     set pins [lmap load $far { set iterm [lindex $load 2]; set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     insert_buffer -buffer_cell $master_name -load_pins [get_pins $pins] -buffer_name clkbuf_split
     set new_net [[lindex $far 0 2] getNet]
