@@ -85,11 +85,18 @@ $(ECO_FINAL).v: $(ECO_FINAL).odb flow/netlist.tcl
 
 eco-final: eco-synth $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_FINAL).v
 
-# Hand-off views of the ECO's layout, built beside the base's and never copied to views/
+# Hand-off views of the ECO's layout, built beside the base's
+# The abstract is the base's, and views/ldl.lef serves both. The timing models and hand-off
+# constraints go to views/eco/, since the revision bits' new constants change the arcs through
+# the ID's read logic.
 ECO_VIEWS = $(ECO_DIR)/views
+ECO_VIEW_FILES = ldl_ss.lib ldl_ff.lib ldl_func.sdc ldl_shift.sdc
 eco-views: eco-final
 	@$(MAKE) --no-print-directory VIEWS_DIR=$(ECO_VIEWS) VIEWS_DB=$(ECO_FINAL) VIEWS_GDS=$(ECO_DIR)/final.gds \
-	    $(ECO_VIEWS)/ldl.lef $(ECO_VIEWS)/ldl_ss.lib $(ECO_VIEWS)/ldl_ff.lib $(ECO_VIEWS)/ldl.v
+	    $(ECO_VIEWS)/ldl.lef $(ECO_VIEWS)/ldl.v $(ECO_VIEW_FILES:%=$(ECO_VIEWS)/%)
+	@mkdir -p views/eco
+	@for file in $(ECO_VIEW_FILES); do cmp -s $(ECO_VIEWS)/$$file views/eco/$$file || cp $(ECO_VIEWS)/$$file views/eco/$$file; done
+	@echo "eco-views: $(ECO_VIEWS) from $(ECO_FINAL).odb, timing views copied to views/eco/"
 
 eco-signoff-run:
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -108,10 +115,10 @@ check_eco_reset_rtl = RESET_BENCH=$(CURDIR)/$(ECO_SRC)/tests/reset/reset_tb.sv t
 check_eco_reset_netlist = RESET_BENCH=$(CURDIR)/$(ECO_SRC)/tests/reset/reset_tb.sv tests/reset/run_reset.sh netlist $(ECO_FINAL).v
 check_eco_clock_tree = CLOCK_CORNER=TT CLOCK_PIN_LIMIT=60 CLOCK_SDC=$(SDC) CLOCK_DEF=$(ECO_DIR)/final.def CLOCK_SPEF=$(ECO_FINAL).spef \
     openroad -no_init -exit scripts/clock_tree_report.tcl
-check_eco_views = python3 scripts/compare_views.py --netlist $(ECO_VIEWS)/ldl.v --sdc views/ldl_func.sdc --work $(ECO_VIEWS)/compare \
-    --corner SS --spef $(ECO_VIEWS)/ldl_ss.spef --model views/ldl_ss.lib \
-    && python3 scripts/compare_views.py --netlist $(ECO_VIEWS)/ldl.v --sdc views/ldl_func.sdc --work $(ECO_VIEWS)/compare \
-    --corner FF --spef $(ECO_VIEWS)/ldl_ff.spef --model views/ldl_ff.lib
+check_eco_views = python3 scripts/compare_views.py --netlist $(ECO_VIEWS)/ldl.v --sdc views/eco/ldl_func.sdc \
+    --work $(ECO_VIEWS)/compare --corner SS --spef $(ECO_VIEWS)/ldl_ss.spef --model views/eco/ldl_ss.lib --plant \
+    && python3 scripts/compare_views.py --netlist $(ECO_VIEWS)/ldl.v --sdc views/eco/ldl_func.sdc \
+    --work $(ECO_VIEWS)/compare --corner FF --spef $(ECO_VIEWS)/ldl_ff.spef --model views/eco/ldl_ff.lib
 check_eco_port_wires = python3 scripts/port_wires.py --def $(ECO_DIR)/final.def --spef build/signoff/ldl_eco/parasitics/SS.spef \
     --report $(ECO_VIEWS)/port_wires.txt
 check_eco_clock_gating = python3 scripts/clock_gating_count.py --netlist $(ECO_FINAL).v --record $(SYNTH_DIR)/synth_registers.tsv \

@@ -64,17 +64,17 @@ max = 0
 figure = "nets_rerouted"
 max = 6
 
-# Hand-off views: the committed views serve the ECO's layout too
+# Hand-off views: the base's abstract serves the ECO's layout too, and the timing models are its own
 [[rebuilt]]
 committed = "views/ldl.lef"
 built = "build/eco/views/ldl.lef"
 
 [[rebuilt]]
-committed = "views/ldl_ss.lib"
+committed = "views/eco/ldl_ss.lib"
 built = "build/eco/views/ldl_ss.lib"
 
 [[rebuilt]]
-committed = "views/ldl_ff.lib"
+committed = "views/eco/ldl_ff.lib"
 built = "build/eco/views/ldl_ff.lib"
 
 # ECO faults
