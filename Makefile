@@ -161,11 +161,13 @@ clock-gating-synth: $(SYNTH_DIR)/synth.v
 	python3 scripts/clock_gating_count.py --netlist $< --record $(SYNTH_DIR)/synth_registers.tsv \
 	    --out $(SYNTH_DIR)/own/clock_gating_synth --plant
 
-# Sign-off: the views, the whole run, then the own checks of the final layout, each run whatever
-# the others give; then the same for the metal ECO on that layout (eco/eco.mk)
+# Sign-off: the views of the final layout and of the metal ECO on it (eco/eco.mk), both whole
+# runs side by side, then the own checks of each, every step run whatever the others give
 signoff: final
-	@status=0; $(MAKE) views || status=1; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; \
-	    $(MAKE) eco-signoff || status=1; exit $$status
+	@status=0; $(MAKE) views || status=1; $(MAKE) eco-views || status=1; \
+	    $(MAKE) signoff-run & base=$$!; $(MAKE) eco-signoff-run & eco=$$!; \
+	    wait $$base || status=1; wait $$eco || status=1; \
+	    $(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
