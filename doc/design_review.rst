@@ -639,3 +639,116 @@ These came from the release 1.2 sign-off run and from the layouts of release
        not widened.
      - Sign-off clocks, port skew, on the final layout (runs/speed-1.4.rst);
        the rule is listed here as open.
+
+Findings of the spare cells and the metal ECO
+---------------------------------------------
+
+Release 1.5 adds spare cells and revision cells to the base layers and
+release 1.5.1 changes the function in metal alone (doc/plan.rst, Spare cells
+and metal-only changes). The rows below come from that work and from the
+review of release 1.4's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G20
+     - The placement anchors in flow/settings.tcl were release 1.3's mean
+       cell positions typed in as numbers, and one anchor had moved the worst
+       class by up to 30 ps; a reader could not tell a floorplan decision from
+       a copy of an old placement. Anchors found by query (pins, the macros'
+       pins, the regions beside the wall, fractions of the strip) put the
+       index unit east of the bank interface in all eight draws: its
+       netlist ties it to the egress (157 nets) and the control (130) more
+       than to its SRAM (34). With the control and the bank interface held
+       east of the wall, the third draw passed and the flow closed at +16.3
+       ps against +29.4 ps with the typed anchors.
+     - low
+     - The typed anchors stay, each labelled in flow/settings.tcl: four are
+       floorplan decisions (the descriptor pipe's second stage at its pins,
+       the core reset synchronizer at the centre, the index unit in the
+       west and the bank interface east of the wall), the others are release
+       1.3's mean positions. The trial is commit 33cd705.
+     - Flow runs of commits 33cd705 and 65b9871 on the spare netlist
+       (runs/eco-1.5.rst, Placement anchors).
+   * - G21
+     - The static drop fell from 1.73% to 0.53% on VDD between releases 1.3
+       and 1.4 at about the same power, and the cause was not known. The grid
+       and the macros are identical in both layouts. In 1.3, 27 main-tree
+       clock buffers drew 274.7 uW in the ten rows above the lane strip at
+       bank 3's west edge, the rails' dead end, because the strip was closed
+       to them; 171 such buffers stood above the strip in all.
+     - medium
+     - None needed: release 1.4's tree stage moves a buffer with three
+       quarters of its loads in the strip into the strip (G15), which left 18
+       buffers above it and 43.2 uW at that dead end. The worst drop follows
+       the dead-end load at about 0.16 mV a uW in 1.3, 1.4 and 1.5. The 882
+       spare and tie cells draw 0.094 uW in all and stand on none of the
+       1,000 worst rail points.
+     - Sign-off ir of releases 1.3, 1.4 and 1.5 read against their layouts
+       (runs/eco-1.5.rst, Static drop).
+   * - G22
+     - 1,022 hold buffers sat on the descriptor inputs in release 1.4, at the
+       band's west end. The first-stage registers are not clocked late (at
+       FF they arrive 222.5 ps, the mean is 221.9 ps); hold compares the
+       reference register's early arrival with the capture register's late
+       one, and the 0 ps outside hold delay leaves the derates, 10 ps of
+       uncertainty and the hold time to the path inside.
+     - low
+     - Not taken in release 1.5. An earlier tap for the western stage-1 gate
+       copies trades setup for buffers: 10 ps at FF (18 ps at SS) frees
+       about 238 of 781 buffers and keeps port skew within the limit, 20 ps
+       frees about 402 and puts 28 port registers over sign-off's 46.9 ps.
+       Release 1.5 holds 742 on the descriptor paths. The trade is left to
+       the next recovery job.
+     - Own timing on a release 1.5 layout at SS and FF (runs/eco-1.5.rst,
+       Descriptor hold buffers); make repair-cells.
+   * - G23
+     - The spare stage sampled "every fourth row" by counting row segments,
+       and the macros cut the rows beside the banks into four, so that only
+       the west segment was sampled. The bank channels and the east region
+       between 56 and 98 um had no cluster and lay up to 37 um from a spare.
+     - medium
+     - The stage counts rows by height. 49 clusters then reach every site
+       within 23.1 um of each kind.
+     - Own check spares (scripts/spare_map.py) on the final layout, with
+       planted faults (a cluster removed, a revision tie moved, a spare
+       untied or unfixed).
+   * - G24
+     - A split of a clock-tree net put one register, the ingress's
+       write_valid, behind a buffer of its own, 49.2 ps after the mean clock
+       arrival at SS, over sign-off's 46.9 ps port skew.
+     - medium
+     - A split leaves a lone register on its net.
+     - Sign-off clocks, port skew, on the final layout.
+   * - G25
+     - The ECO's first form rerouted ERROR's inverted net, which climbs to M5
+       in the release 1.5 layout, and the frozen check saw its M5 via go. A
+       metal-only change that reroutes a net touches every mask that the
+       net's old route used.
+     - medium
+     - The ECO takes DONE's inverted net, which stays within M4, into the
+       spare AND2. Each net that a change reroutes must stay within M1 to M4
+       in the base; the plan says so.
+     - Sign-off frozen on release 1.5.1 (masks V4 to M7 unchanged).
+   * - G26
+     - The revision bits change the constants on the ID read logic, and with
+       them the timing arcs from ``s_axil_araddr``: the models built from
+       the 1.5.1 layout differ from 1.5's by up to 15 ps of setup on the
+       address pins, beyond the sign-off's rebuilt tolerance.
+     - low
+     - The ECO's timing models and hand-off constraints stand in views/eco/,
+       the abstract is shared.
+     - Sign-off rebuilt on both configurations.
+   * - G17, G19
+     - The clock tree's spread and skew (G17) and the tree stage's port rule
+       (G19) stay as in release 1.4; the rebuild did not close them.
+     - medium
+     - Open.
+     - runs/eco-1.5.rst gives the sign-off clock skew and the mean insertion
+       of release 1.5 against 1.4.

@@ -16,10 +16,57 @@ and the block uses the metal layers up to M7.
 What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
-Unless a figure names another run, it was measured on the layout of release
-1.4 (runs/release-1.4.rst), whose record run at commit 23493be gave the same
-final layout (runs/speed-1.4.rst). Measure again on the layout that you
+Unless a figure names another run, it was measured on the layouts of
+releases 1.5 and 1.5.1 in their record run (runs/eco-1.5.rst), which the
+release run from a clean checkout of commit c1d25f7 rebuilt
+(runs/release-1.5.rst). The two layouts have the same cells, places and
+timing; they differ in six nets on M1 to M4. Measure again on the layout that you
 receive if it comes from another commit (see Clocks).
+
+Changes in release 1.5.1
+------------------------
+
+Release 1.5.1 changes the function of the block in metal alone, on release
+1.5's base layers (runs/eco-1.5.rst). The ECO file eco/ldl_1.5.1.eco lists
+each edit. For your top and your software:
+
+- The ID register reads 0x4C444C02. Its low byte is the metal revision.
+- ``irq`` is IRQ_EN and (DONE or ERROR or START_ERR), still registered on
+  ``clk_cfg``. A START that is refused answers SLVERR and now also raises the
+  interrupt when IRQ_EN is set, so that a configuration path that posts its
+  writes, and never returns the SLVERR, still learns of the refusal. The
+  handler reads STATUS: with START_ERR set, the refusal code in bits 15:12
+  names the cause, and a write of bit 4 to CLEAR drops START_ERR and, unless
+  DONE or ERROR is set, the interrupt. Software that waits for DONE after a
+  START must take this interrupt as the end of that START too.
+- No pin, port, clock or constraint changes, and no cell is added, removed,
+  moved or resized. The masks that change are M1 to M4 and V1 to V3; the
+  cell layers and M5 to M7 with their vias are release 1.5's.
+- views/ldl.lef and the Liberty models serve both releases: the abstract is
+  the same, and the models built from the 1.5.1 layout agree with them
+  within 1% (the leakage) and the same timing.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds spare cells and metal-programmable revision bits to the base
+layers (doc/plan.rst, Spare cells and metal-only changes), and closes the
+layout again at 937 ps. The function, the ports, the pins and the abstract
+are those of release 1.4, and the ID still reads 0x4C444C01. For your top:
+
+- 49 clusters of 15 spare cells (735 spares, 147 tie cells) stand in the
+  rows, so that every standard-cell site lies within 25 um of each kind. A
+  later change of function can then be made in M1 to M4 and V1 to V3 alone,
+  as release 1.5.1 shows. It needs nothing from your top but the metal masks
+  of the block, and a new ID byte tells software which metal revision it
+  runs on.
+- Keep the block's cells as they are: a chip-level fill, decap or repair
+  step must treat the spares, their tie cells and the revision cells as
+  fixed and dont_touch, and must not remove cells with open outputs.
+- The spare flops have tied clocks and join no scan chain, so the chains and
+  their lengths are those of release 1.4.
+- The spares draw leakage only; the power and drop figures below include
+  them.
 
 Changes in release 1.4
 ----------------------
@@ -219,36 +266,35 @@ outside the block, so that it rises with every other rising edge of
 groups, and the paths between its CSRs and its core rely on that phase.
 Deliver both clock ports in phase.
 
-Each clock has its own tree inside the block, with 882 buffers and 1,445
-clock gates on ``clk_core`` and 26 buffers and 8 gates on ``clk_cfg``, the
+Each clock has its own tree inside the block, with 1,113 buffers and 1,386
+clock gates on ``clk_core`` and 27 buffers and 8 gates on ``clk_cfg``, the
 buffers behind the gates included. The SRAMs hang on the ``clk_core`` tree
 ahead of the registers, to give their read paths time and to spare hold
 buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
 delay of ``clk_core`` by buffers at its root.
 
-The table gives the insertion delays from the port on the release 1.4 layout,
+The table gives the insertion delays from the port on the release 1.5 layout,
 with the last ECO stage's extracted parasitics and the functional
 constraints. Minimum, mean and maximum come from the project's clock tree
 report and are late arrivals with the 5% late derate. The last column is
 sign-off's mean arrival, taken midway between early and late over the
-registers by the sign-off command's own procedure, in the record run of 1.4.
+registers by the sign-off command's own procedure, in the record run of 1.5.
 The port budgets count from that figure.
 
 ========  ======  ================  ========  =========  ========  ==============
 Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
                                                                    (ps)
 ========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  369.7     428.4      533.4     398.6
-clk_core  FF      14,712 (7 SRAMs)  192.5     228.1      289.4     213.2
-clk_cfg   SS      122               435.4     440.0      469.6     413.5
-clk_cfg   FF      122               231.5     234.6      250.8     221.1
+clk_core  SS      14,712 (7 SRAMs)  384.0     427.1      495.2     401.7
+clk_core  FF      14,712 (7 SRAMs)  208.7     233.2      268.5     220.5
+clk_cfg   SS      122               431.4     434.6      439.4     409.9
+clk_cfg   FF      122               227.7     231.7      238.6     219.3
 ========  ======  ================  ========  =========  ========  ==============
 
 The earliest ``clk_core`` sinks are SRAMs, which are clocked ahead of the
-registers' mean by 22 to 59 ps at SS and by 21 to 36 ps at FF. Once routed,
-``clk_cfg`` reaches its registers 11.6 ps later than ``clk_core`` at SS and
-6.5 ps later at FF in the report's means, and 14.9 ps and 7.9 ps later in
-sign-off's.
+registers' mean by 17 to 43 ps at SS. Once routed, ``clk_cfg`` reaches its
+registers 7.5 ps later than ``clk_core`` at SS and 1.5 ps earlier at FF in
+the report's means, and 8.2 ps later and 1.2 ps earlier in sign-off's.
 
 Balance your tree so that the registers that exchange data with the block are
 clocked at the sign-off mean of their own clock, at SS and at FF. To measure
@@ -430,65 +476,68 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record run of release 1.4 gave the sign-off drops below at 0.7 V, and
-``make ir-cts`` on its layout the router's estimate once the clock tree
-stands (Static drop of the power grid). The sign-off ir check holds each M7
+The record run of release 1.5 gave the sign-off drops below at 0.7 V, and
+``make ir-cts`` in the CI run of commit a131582 the router's estimate once
+the clock tree stands (Static drop of the power grid). The sign-off ir check holds each M7
 strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
-Router's estimate at the  0.76%             1.08%             clkbuf_leaf_114_clk_core
-clock tree                                                    (177.9, 73.7) um; u_stage0
+Router's estimate at the  0.68%             1.08%             clkbuf_0_u_bank_if__00104_
+clock tree                                                    (172.6, 75.9) um; u_stage0
                                                               for VSS
-Sign-off ir check         0.53% (3.72 mV)   0.57% (3.96 mV)   load_slew14294 (129.2,
-                                                              63.5) um; clkbuf_1_0_0
-                                                              (133.3, 58.3) um for VSS
+Sign-off ir check         0.64% (4.50 mV)   0.63% (4.39 mV)   load_slew36171 (148.1,
+                                                              57.5) um; clkbuf_1_0_0
+                                                              (133.4, 60.5) um for VSS
 ========================  ================  ================  ==========================
 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
-for the index SRAM, 22.5 mW in all) and are estimates. The block drew 45.9 mW
-at the bench's workload at 1,066.5 MHz in the record run of release 1.4
-(release 1.3: 43.4 mW at 933 MHz; release 1.2: 73.2 mW).
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 45.8 mW
+at the bench's workload at 1,066.5 MHz in the record run of release 1.5
+(release 1.4: 45.9 mW; release 1.3: 43.4 mW at 933 MHz; release 1.2: 73.2
+mW). The spare cells draw leakage only, under 0.001 mW.
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
 from the bumps to those straps, and along M7 between your M8 straps, comes on
-top of it. With the sign-off figures above, your grid has 2.47% (17.3 mV) left
-on VDD and 2.43% (17.0 mV) on VSS at the block. The rails end at each macro's
+top of it. With the sign-off figures above, your grid has 2.36% (16.5 mV) left
+on VDD and 2.37% (16.6 mV) on VSS at the block. The rails end at each macro's
 side edges and are fed from one side only there, so the top's own drop near
 the macros counts most.
 
 Known misses and estimates
 --------------------------
 
-The whole sign-off run of release 1.4 passed at 937 ps, and every one of the
-project's own checks with it (runs/release-1.4.rst). Three figures stand close
+The whole sign-off runs of releases 1.5 and 1.5.1 passed at 937 ps, and every
+one of the project's own checks with them (runs/release-1.5.rst,
+runs/release-1.5.1.rst). Three figures stand close
 to their limits:
 
 - ``s_axis_tvalid``'s pin stands 29 nm west of u_stage1's obstruction, so its
   wire must run 42 um down the macro's edge on M3 before any via fits. Its
   first cell stands where the macro ends, the next M3 track beside the run is
-  kept free of other nets, and the port carries 3.94 fF on the flow's
-  extraction (limit 5 fF; 3.89 fF at sign-off's in release 1.3). A move of that pin 0.2 um west, if your floorplan
+  kept free of other nets, and the port carries 3.89 fF at sign-off's
+  extraction (limit 5 fF). A move of that pin 0.2 um west, if your floorplan
   ever allows one, would free it.
-- The block's hold slack is +8.7 ps at FF, inside lane 0's tag pipeline.
+- The block's hold slack is +7.8 ps at FF, from bank 0's read register into
+  the bank interface.
   That covers the 4 to 6 ps by which a top's flat timing reads hold inside a
   block worse than the block alone with little to spare, so time the block
   flat at the top where you can.
-- The ingress stream's paths have the least setup: +26.9 ps at SS from
-  ``s_axis_tvalid`` into the ingress state, with the specification's 540 ps
-  outside the block. Keep the stream source's clock-to-output and wire within
-  that budget at 937 ps.
+- The block's worst setup is +30.0 ps at SS, from the core reset
+  synchronizer into a clock gate of the index unit. The stream ports keep the
+  specification's 540 ps outside the block; keep the stream source's
+  clock-to-output and wire within that budget at 937 ps.
 
-Every clock pin of a register, a clock gate or a macro sees at most 49.6 ps at
+Every clock pin of a register, a clock gate or a macro sees at most 46.4 ps at
 TT on the flow's extraction (design review G15, closed in 1.4), and sign-off
-reads the registers' at most 28.3 ps.
+reads the registers' at most 37.2 ps.
 
 The SRAM macros have typical timing views only, derated by 10% at each
 corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the release 1.4 layout met setup by 26.9 ps at SS and hold
-by 8.7 ps at FF at 937 ps. The drop
+sign-off's timing the release 1.5 layout met setup by 30.0 ps at SS and hold
+by 7.8 ps at FF at 937 ps. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.

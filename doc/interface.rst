@@ -69,7 +69,8 @@ read-only register answers OKAY and changes nothing.
 =======  ==========  ====  ==================================================
 Offset   Name        Type  Fields
 =======  ==========  ====  ==================================================
-0x000    ID          RO    0x4C444C01
+0x000    ID          RO    0x4C444C01 up to release 1.5, 0x4C444C02 from
+                           1.5.1; bits 7:0 are the metal revision
 0x004    CTRL        RW    bit 0 START (write 1, reads 0), bit 1 ABORT (write
                            1, reads 0), bit 2 IRQ_EN
 0x008    STATUS      RO    bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3
@@ -91,7 +92,9 @@ Offset   Name        Type  Fields
 START refusal codes in STATUS bits 15:12: 1 core in reset, 2 busy, 3
 JOB_COLS zero or over 256, 4 JOB_LIVE over 85, 5 JOB_STAGE over 256, 6 the tag
 of the last stopped job. ``irq`` is IRQ_EN and (DONE or ERROR), registered on
-``clk_cfg``.
+``clk_cfg``. From release 1.5.1 it is IRQ_EN and (DONE or ERROR or
+START_ERR): a refused START raises it, and a CLEAR of bit 4 drops it with
+START_ERR unless DONE or ERROR still holds it.
 
 A write to CTRL with both START and ABORT set is taken as ABORT. A write of
 START that is refused answers SLVERR and changes nothing else. A write to

@@ -741,6 +741,93 @@ Block             10%             against the 28% limit
 Clock gates stay RVT except those whose enable misses the margin, which take
 SLVT as above. RVT stays above 30% with a wide margin.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 the base layers hold spare cells and metal-programmable
+revision bits, so that a late change of function costs the metal masks and
+not a full mask set. A change is made by moving wires and vias: a spare
+loses its tie and joins the logic, or a revision bit moves to the other tie
+of its pair. No cell is added, removed, moved or resized.
+
+The spares stand in 49 clusters, each with one set of the kinds below. The
+sizes are those of the control and CSR logic that a late fix replaces or
+extends, x1 and x2 in RVT.
+
+===============  =========  ==================================================
+Kind             Per        Use
+                 cluster
+===============  =========  ==================================================
+INVx2            2          polarity, the inverted output of a flop
+BUFx2            1          a long new net, a hold delay
+NAND2x1, NOR2x1  2 each     any function, with the inverters
+AND2x2, OR2x2    1 each     a term added to an enable or a condition
+AOI21x1,         1 each     a term added in front of an existing gate
+OAI21x1
+AO22x1           1          a 2:1 select, with an inverter
+XOR2x1           1          a parity or a compare bit
+DFFHQNx1         2          a new state bit; with an AND2 or NOR2 of the
+                            cluster in front it resets synchronously, as every
+                            register of the block does
+TIELOx1          3          ties for the inputs, up to 11 pins each
+===============  =========  ==================================================
+
+The share follows from the changes that a late fix is expected to need. A
+missing or inverted condition (such as the interrupt term of release 1.5.1)
+takes one to three gates, a new status bit one or two flops and up to ten
+gates, and a new state-machine arc five to fifteen gates. A cluster holds
+15 spares, so the largest of these draws on two or three clusters within 50
+um of each other. The 49 clusters hold 735 spares and 147 ties, 882 cells or
+1.50% of the 58,652 cells of release 1.5's layout (1.25% without the ties),
+and 96 um2, 0.3% of the core.
+
+The clusters are placed by the flow's spare stage, after the scan chains are
+stitched and before repair and detailed placement, so that both work around
+them. The stage samples every fourth row (by height) at a pitch of 1 um and adds
+clusters one by one, each where it reaches the most samples that none
+reaches yet, within 21 um. Allowing 3 um for a cluster's half width and 1 um
+for the sampling, every standard-cell site then lies within 25 um of a spare
+of each kind, in the lane strip, the bank channels, the control, CSR and
+egress areas alike. The own check ``spares`` (scripts/spare_map.py) measures
+this on the final layout at every row and every 18th site, and fails on a
+site farther than 25 um from any kind; on release 1.5 the worst is 23.1 um.
+
+Spares are kept out of everything that could change them. Their inputs are
+tied low and their outputs are open. They are placed FIXED and dont_touch,
+so that repair, the ECO rounds, Vt recovery and fill work around them. They
+join no scan chain, because the chains are stitched before they exist, and no
+clock tree, because their flops' clock pins are tied. Every spare is RVT and
+counts in the Vt mix, the cell count and the clock-gating share (its flops
+as ungated flops).
+
+A metal-only change may touch M1 to M4 and the vias V1 to V3, seven masks.
+The spares' pins and ties are on M1, and the flow routes the changed nets on
+guides limited to M2 to M4 (``eco_metal_layers``), which leaves the straps,
+clock trunks and descriptor band on M5 to M7 and every layer below M1 as
+they are. The nets that a change reroutes must have used M1 to M4 alone in
+the base, which holds for the short nets of the CSR and control logic; a
+change on a net that climbs higher touches that layer's mask too.
+
+A spare flop gets its clock by moving its clock pin from the tie to the
+nearest leaf net of its clock and gate, within M1 to M4. The added pin load,
+about 0.6 fF, moves that leaf's arrival by under 1 ps. The flop stays off the
+scan chains unless the change also threads it into the nearest chain hop,
+whose shift hold must then be checked.
+
+The spares cannot serve a new port or pin, a change to a memory, a new clock
+gate, or a change of drive or Vt, since all of these are base layers. A
+region holds two spare flops a cluster, so a change that needs more than
+about six new flops in one unit draws on clusters farther than 25 um away.
+A spare on a path with little slack (the lanes, the pivot, the bank reads)
+may not close at 937 ps.
+
+Each bit of the ID's low byte, the metal revision, comes from a TIEHIx1 and
+a TIELOx1 (rtl/ldl_rev_bit.sv) that stand side by side in one row beside the
+read logic of that bit. The bit's net is on one tie and the other tie's
+output is open, so that a bit is flipped by moving the net to the other tie
+in M1 and M2. The byte is 0x01 up to release 1.5 and 0x02 from release
+1.5.1.
+
 Lane count
 ----------
 
@@ -772,6 +859,23 @@ The register gates come from synthesis and change no RTL. The RTL is frozen
 again at commit faefcb1 (rtl/ tree 0e12f50f, ``git rev-parse faefcb1:rtl``).
 Release 1.4 lifted the freeze for timing alone, each change to be called for
 by a path report; the 937 ps grade closed by constraints, layout and cell
-choice, and no RTL changed (runs/speed-1.4.rst). The freeze is declared again
-on the same tree, 0e12f50f (``git rev-parse HEAD:rtl``).
-A later RTL change needs a reason from a report, a review or a failing test.
+choice, and no RTL changed (runs/speed-1.4.rst). The freeze was declared
+again on the same tree, 0e12f50f.
+
+Release 1.5 lifted it for one structural change:
+
+=======  ==============================  ============================================
+Commit   Files                           Change and reason
+=======  ==============================  ============================================
+9f4dd66  ldl_rev_bit.sv (new),           Each bit of the ID's low byte comes from a
+         ldl_csr.sv                      tie pair of its own that the layout keeps, so
+                                         that a metal-only change can set the
+                                         revision. The ID reads 0x4C444C01 as before;
+                                         the stitched netlist of release 1.5 is proved
+                                         equal to release 1.4's RTL.
+=======  ==============================  ============================================
+
+The freeze is declared again on rtl/ tree fcf3fd23 (``git rev-parse
+HEAD:rtl``). Release 1.5.1 changes no file of rtl/: its change of function is
+a patch in eco/ that make applies to a copy. A later RTL change needs a
+reason from a report, a review or a failing test.

@@ -4,10 +4,22 @@ Continuous integration path
 ``make ci`` runs the model tests, the bench under sign-off (with coverage and
 mutants), the layout through the scan stitch, the equivalence of the
 stitched netlist with the RTL, the early sign-off run on the stitched DEF,
-the drop estimate once the clock tree stands and the Vt mix and floorplan
-checks, in that order, and stops at the first failure.
+the drop estimate once the clock tree stands, the Vt mix and floorplan
+checks and the ECO's patched bench, in that order, and stops at the first
+failure.
 
-It was last measured on commit 07869a6 (release 1.4 at 937 ps), through
+It was last measured on commit a131582 (release 1.5 and its ECO), through
+``bash .ci/run`` in a fresh clone with an empty build folder, an empty
+``HOME`` and no other environment than ``PATH``, beside two whole sign-off
+runs of four threads each: the whole run took 17 min 10 s and passed. The
+bench step passed 15 of 15 with coverage and mutants (mutants 560 s of it),
+the stitched netlist equalled the RTL, the early run passed its 5 checks,
+the drop estimate at the tree read 0.68% on VDD and 1.08% on VSS, the Vt and
+floorplan checks passed with their planted faults caught, and the ECO's
+patched bench passed. The path now also builds the patched copy of eco/ and
+runs its bench (``--only lock,design,bench`` on signoff/ldl_eco.toml).
+
+Before that it was measured on commit 07869a6 (release 1.4 at 937 ps), through
 ``bash .ci/run`` in a fresh clone with an empty build folder, an empty
 ``HOME`` and no other environment than ``PATH``: the whole run took 17 min
 59 s and passed. The model tests passed (110,014, 34,774,991 and 162 cases),

@@ -71,3 +71,9 @@ final1,0e12f50fb9b6,2,sign-off,15.07,,7.58,0,,,,make final with t47's settings; 
 t48,0e12f50fb9b6,2,last ECO round,22.17,0.00,10.07,,0,,,descriptor output registers beside their pins; port enable reserve 45 ps; worst +21.5 ps on the ingress enables
 record-1.4a,0e12f50fb9b6,2,sign-off,26.85,0.00,8.73,0,0,10447,57939,signoff-run with --record at 23493be on make final of 0a0a1bc at 937 ps: SIGNOFF PASS 29 passed; own checks all pass; 45.88 mW; drop 0.53% / 0.57%; port skew 29.9 ps; 56 min
 release-1.4,0e12f50fb9b6,2,sign-off,26.85,0.00,8.73,0,0,10447,57939,make signoff with --release from a clean checkout of 4ee5241: SIGNOFF PASS 30 passed; own checks all pass; final DEF equal to record-1.4a; 45.88 mW; 63 min
+spare1,fcf3fd235624,2,sign-off,28.55,,6.59,,,,58664,first spare layout (0b5a19a): 44 clusters; signoff run --only slack electrical clocks passed; own check spares failed at 37 um (rows sampled by segment)
+anchor1,fcf3fd235624,2,global placement,,,,,,,,anchors found by query (33cd705): the index unit east of the bank interface in all eight draws; stopped
+anchor2,fcf3fd235624,2,last ECO round,16.34,0.00,10.10,,0,,,anchors by query with the control and bank interface east of the wall: third draw passed; typed anchors give +29.35 ps
+b2,fcf3fd235624,2,last ECO round,29.35,0.00,10.11,,0,,59234,65b9871: 49 clusters; sign-off clocks failed on port skew (u_ingress.write_valid 49.2 ps against 46.9 ps); run stopped
+record-1.5,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,signoff run --record of ldl on make final of c05ef40: SIGNOFF PASS 29 passed; own checks all pass; 45.78 mW; drop 0.64% / 0.63%; clock skew 88.1 ps
+record-1.5.1,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,signoff run --record of ldl_eco on make eco-final of a131582: SIGNOFF PASS 31 passed; frozen base layers; 0 cells added moved removed resized; 6 nets rerouted
