@@ -207,3 +207,15 @@ XOR2 to an XNOR2 in a copy and found the fault by both routes: the unit proof
 said not equal after 4 s, and the run over every pattern found
 ``correction_3[4]`` differing after 24 s. The record run's rtl check left the
 same 52 reciprocal points on random cycles and no other.
+
+Release 1.5 adds spare and revision cells and a new layout (runs/eco-1.5.rst).
+On the final netlist of its record run (the layout of ``make final`` at commit
+c05ef40) ``make equiv-pivot`` at three threads found all 65 bits equal by unit
+proof and by every pattern (16 seed, 33 correction and 16 error registers),
+in 56 min 21 s, 54 of them in the patterns of ``error_2``, beside the release
+run. The fault run was not repeated on this netlist. The record and release
+runs' rtl check left 53 points on random cycles: the 52 reciprocal points and
+``u_pivot.issue_valid``, which this proof does not cover, as on the
+clock-gated layout of a6a8550. That point rests on the 64 random runs, which
+found no difference, while sign-off's equiv check, which compares with the
+synthesized netlist register by register, proved it.

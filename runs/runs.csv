@@ -77,3 +77,5 @@ anchor2,fcf3fd235624,2,last ECO round,16.34,0.00,10.10,,0,,,anchors by query wit
 b2,fcf3fd235624,2,last ECO round,29.35,0.00,10.11,,0,,59234,65b9871: 49 clusters; sign-off clocks failed on port skew (u_ingress.write_valid 49.2 ps against 46.9 ps); run stopped
 record-1.5,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,signoff run --record of ldl on make final of c05ef40: SIGNOFF PASS 29 passed; own checks all pass; 45.78 mW; drop 0.64% / 0.63%; clock skew 88.1 ps
 record-1.5.1,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,signoff run --record of ldl_eco on make eco-final of a131582: SIGNOFF PASS 31 passed; frozen base layers; 0 cells added moved removed resized; 6 nets rerouted
+release-1.5,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,make signoff with --release from a clean checkout of c1d25f7: SIGNOFF PASS ldl 30 passed; own checks all pass; final DEF equal to record-1.5; 70 min for both configurations
+release-1.5.1,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,the same run: SIGNOFF PASS ldl_eco 32 passed (frozen, goals, faults); ECO own checks all pass; final DEF equal to record-1.5.1
