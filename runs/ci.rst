@@ -8,7 +8,21 @@ the drop estimate once the clock tree stands, the Vt mix and floorplan
 checks and the ECO's patched bench, in that order, and stops at the first
 failure.
 
-It was last measured on commit a131582 (release 1.5 and its ECO), through
+It was last measured on commit 4f20154 (the records of releases 1.5 and
+1.5.1), through ``bash .ci/run`` in a fresh clone with an empty build folder,
+an empty ``HOME`` and no other environment than ``PATH``, on an otherwise idle
+machine: the whole run took 12 min 21 s and passed, with the bench 15 of 15
+with coverage and mutants (mutants 404 s), the stitched netlist equal to the
+RTL, the early run's 5 checks passing, the drop estimate at the tree at 0.68%
+on VDD and 1.08% on VSS, the floorplan check's 3 planted faults caught and
+the ECO's patched bench 15 of 15. Its build folder took 1.2 GB. The CI run of
+the same commit before it failed after 652 s: the machine's disk was full
+with the build folders of earlier trial and release runs, and the spare
+stage could not write its database ("No space left on device"). Nothing in
+the design or the scripts caused it; the old build folders were removed and
+the run above repeated it.
+
+Before that it was measured on commit a131582 (release 1.5 and its ECO), through
 ``bash .ci/run`` in a fresh clone with an empty build folder, an empty
 ``HOME`` and no other environment than ``PATH``, beside two whole sign-off
 runs of four threads each: the whole run took 17 min 10 s and passed. The

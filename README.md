@@ -100,9 +100,10 @@ empty build folder ended in SIGNOFF PASS for `ldl` and for `ldl_eco`, with
 every own check of both layouts passing, and signoff/pending is empty
 (runs/release-1.5.rst, runs/release-1.5.1.rst). The run took 70 min 5 s, rebuilt both final DEFs of the record run byte for byte
 and changed no file of the clone. The CI path
-(`bash .ci/run`, which runs `make ci`) passed in 17 min 10 s in a fresh clone
-of commit a131582 with an empty build folder and `HOME`, beside two sign-off
-runs (runs/ci.rst).
+(`bash .ci/run`, which runs `make ci`) passed in 12 min 21 s in a fresh clone
+of commit 4f20154 with an empty build folder and `HOME` (runs/ci.rst); an
+earlier CI run of that commit failed after 652 s on a full disk, which
+removing old build folders cured.
 
 Open, none of them a failed sign-off check:
 - The clock tree is release 1.4's: the mean insertion is 427.1 ps at SS and
