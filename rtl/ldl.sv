@@ -91,6 +91,8 @@ module ldl #(
     logic [8:0]  job_stage;
     logic        evt_done;
     logic        evt_stop;
+    logic        evt_start;
+    logic        stream_rst_n;
     logic [3:0]  stop_code;
     logic [7:0]  stop_col;
     logic [7:0]  err_col;
@@ -772,9 +774,13 @@ module ldl #(
     // Periphery
     // ------------------------------------------------------------------
 
+    // The stream starts anew only when both domains are in reset, as at power-up
+    assign stream_rst_n = core_rst_n | cfg_rst_n;
+
     ldl_ingress u_ingress (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .rst_both_n      (stream_rst_n),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tlast    (s_axis_tlast),
         .s_axis_tvalid   (s_axis_tvalid),
@@ -783,6 +789,7 @@ module ldl #(
         .job_tag         (job_tag),
         .job_cols        (job_cols),
         .job_stop        (job_stop),
+        .start_taken     (evt_start),
         .buf_ready       (buf_ready),
         .buf_beats0      (buf_beats0),
         .buf_beats1      (buf_beats1),
@@ -871,6 +878,7 @@ module ldl #(
         .core_rst_n     (core_rst_n),
         .evt_done       (evt_done),
         .evt_stop       (evt_stop),
+        .evt_start      (evt_start),
         .stop_code      (stop_code),
         .err_col        (err_col),
         .cols_done      (cols_done)

@@ -38,6 +38,7 @@ module ldl_csr #(
     input  logic        core_rst_n,
     input  logic        evt_done,
     input  logic        evt_stop,
+    input  logic        evt_start,
     input  logic [3:0]  stop_code,
     input  logic [7:0]  err_col,
     input  logic [8:0]  cols_done
@@ -94,6 +95,7 @@ module ldl_csr #(
     logic [3:0]  refuse_code;
     logic        stopped_valid;
     logic [7:0]  stopped_tag;
+    logic [255:0] stopped_tags;
     logic        start_pulse;
     logic        abort_pulse;
     logic        irq_reg;
@@ -114,6 +116,8 @@ module ldl_csr #(
     logic        clear_write;
     logic        done_event;
     logic        stop_event;
+    logic        start_seen;
+    logic        job_stopped;
     logic [31:0] status_word;
     logic [31:0] read_word;
     logic        read_known;
@@ -157,7 +161,7 @@ module ldl_csr #(
             start_check = REFUSE_LIVE;
         else if (job_stage > 9'd256)
             start_check = REFUSE_STAGE;
-        else if (stopped_valid && (job_tag == stopped_tag))
+        else if ((stopped_valid && (job_tag == stopped_tag)) || stopped_tags[job_tag])
             start_check = REFUSE_TAG;
         else
             start_check = REFUSE_NONE;
@@ -172,6 +176,8 @@ module ldl_csr #(
     // Accept only events of a job this block started
     assign done_event = evt_done & busy & core_rst_n;
     assign stop_event = evt_stop & busy & core_rst_n;
+    assign start_seen = evt_start & core_rst_n;
+    assign job_stopped = busy & (core_in_reset | stop_event);
 
     // Capture write address and data
     always_ff @(posedge clk) begin
@@ -255,24 +261,36 @@ module ldl_csr #(
     assign cmd_start = start_pulse & rst_n;
     assign cmd_abort = abort_pulse & rst_n;
 
-    // Track the job and the stopped tag
+    // Track the job
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            busy <= 1'b0;
+        else if (start_accept)
+            busy <= 1'b1;
+        else if (job_stopped || done_event)
+            busy <= 1'b0;
+    end
+
+    // Record the last stopped tag
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            busy <= 1'b0;
             stopped_valid <= 1'b0;
             stopped_tag <= 8'd0;
         end
-        else if (start_accept) begin
-            busy <= 1'b1;
-        end
-        else if (busy && (core_in_reset || stop_event)) begin
-            busy <= 1'b0;
+        else if (job_stopped) begin
             stopped_valid <= 1'b1;
             stopped_tag <= job_tag;
         end
-        else if (done_event) begin
-            busy <= 1'b0;
-        end
+    end
+
+    // Record every tag stopped since the last start beat
+    // The streams of stopped jobs can still wait on the ingress, each with its start beat, so
+    // their tags stay refused until the ingress takes a later start beat and has passed them.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            stopped_tags <= '0;
+        else if (start_seen || job_stopped)
+            stopped_tags <= (stopped_tags & {256{~start_seen}}) | ({255'd0, job_stopped} << job_tag);
     end
 
     // Set sticky flags, an event beating a CLEAR of its bit

@@ -3,6 +3,7 @@
 module ldl_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_both_n,
 
     input  logic [63:0] s_axis_tdata,
     input  logic        s_axis_tlast,
@@ -13,6 +14,7 @@ module ldl_ingress (
     input  logic [7:0]  job_tag,
     input  logic [8:0]  job_cols,
     input  logic        job_stop,
+    output logic        start_taken,
 
     output logic [1:0]  buf_ready,
     output logic [8:0]  buf_beats0,
@@ -56,7 +58,11 @@ module ldl_ingress (
     logic [8:0]  beat_count;
     logic        target;
     logic        beat_fire;
+    logic        start_code;
     logic        start_match;
+    logic        start_fire;
+    logic        boundary;
+    logic [1:0]  start_count;
 
     logic        write_valid;
     logic        write_buf;
@@ -79,7 +85,31 @@ module ldl_ingress (
     end
 
     assign beat_fire = s_axis_tvalid & s_axis_tready;
-    assign start_match = (s_axis_tdata[63:48] == START_CODE) & (s_axis_tdata[47:40] == tag);
+    assign start_code = (s_axis_tdata[63:48] == START_CODE);
+    assign start_match = boundary & start_code & (s_axis_tdata[47:40] == tag);
+    assign start_fire = beat_fire & (state == SEEK) & start_match & ~job_start & ~job_stop;
+
+    // Track packet boundaries over every beat taken
+    // The place in the stream survives a stop and a core reset, because the beats of a stopped
+    // job still wait on the stream; only a reset of both domains starts the stream anew.
+    always_ff @(posedge clk) begin
+        if (!rst_both_n)
+            boundary <= 1'b1;
+        else if (beat_fire)
+            boundary <= s_axis_tlast | (boundary & start_code);
+    end
+
+    // Report a taken start beat for two cycles, so that clk_cfg samples it once
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            start_count <= 2'd0;
+        else if (start_fire)
+            start_count <= 2'd2;
+        else if (start_count != 2'd0)
+            start_count <= start_count - 2'd1;
+    end
+
+    assign start_taken = (start_count != 2'd0);
 
     // Parse the stream
     always_ff @(posedge clk) begin
