@@ -65,7 +65,8 @@
       "+test=resets +seed=17 +cfg_phase=1 +period_ns=0.937",
       "+test=minreset +seed=18 +sweep=start +period_ns=0.937",
       "+test=minreset +seed=19 +sweep=done +cfg_phase=1 +period_ns=0.937",
-      "+test=desc +seed=20 +period_ns=0.937"
+      "+test=desc +seed=20 +period_ns=0.937",
+      "+test=stopped +seed=21 +period_ns=0.937"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,6 +38,10 @@ module ldl_tb;
   localparam int CFG = 2;
   localparam int BOTH = 3;
 
+  localparam int BY_ABORT = 1;
+  localparam int BY_ERROR = 2;
+  localparam int BY_RESET = 3;
+
   localparam logic [64:0] RESET_BEAT = {1'b1, 64'h5E00_FF00_0000_00FF};
 
   // ports
@@ -1548,6 +1552,12 @@ module ldl_tb;
   bit recover_start_issued;
   logic [1:0] recover_start_resp;
   string recover_label;
+  bit lookalike_req = 1'b0;
+  int lookalike_kind;
+  string lookalike_label;
+  bit stale_tags_req = 1'b0;
+  int stale_tags_kind;
+  string stale_tags_label;
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            input int order, input int gap, input int bdelay,
@@ -1751,6 +1761,20 @@ module ldl_tb;
     wait (!recover_req);
   endtask
 
+  task automatic lookalike(input int kind, input string label);
+    lookalike_kind = kind;
+    lookalike_label = label;
+    lookalike_req = 1'b1;
+    wait (!lookalike_req);
+  endtask
+
+  task automatic stale_tags(input int kind, input string label);
+    stale_tags_kind = kind;
+    stale_tags_label = label;
+    stale_tags_req = 1'b1;
+    wait (!stale_tags_req);
+  endtask
+
   initial forever begin
     wait (axi_write_req);
     axi_write_body(axi_write_addr, axi_write_data, axi_write_strb, axi_write_order, axi_write_gap, axi_write_bdelay, axi_write_resp, axi_write_result);
@@ -1899,6 +1923,18 @@ module ldl_tb;
     wait (recover_req);
     recover_body(recover_kind, recover_tag, recover_start_issued, recover_start_resp, recover_label);
     recover_req = 1'b0;
+  end
+
+  initial forever begin
+    wait (lookalike_req);
+    lookalike_body(lookalike_kind, lookalike_label);
+    lookalike_req = 1'b0;
+  end
+
+  initial forever begin
+    wait (stale_tags_req);
+    stale_tags_body(stale_tags_kind, stale_tags_label);
+    stale_tags_req = 1'b0;
   end
 
   // ---------------------------------------------------------------- tests
@@ -3000,6 +3036,278 @@ module ldl_tb;
     $display("R8 handshakes held low through %0d core and %0d configuration reset cycles", core_reset_cycles, cfg_reset_cycles);
   endtask
 
+  // first value beat of a column's packet in a queued job, -1 if there is none
+  function automatic int value_beat(input int first, input int last, input int column);
+    int index;
+    logic [64:0] header;
+    index = first + 1;
+    while (index < last) begin
+      header = src_mem[index];
+      if (header[64] || header[63:56] != 8'hC0) return -1;
+      if (header[7:0] == column[7:0]) begin
+        index += 2 + (int'(header[47:40]) + 1) / 2;
+        if (index < last && src_mem[index - 1][63:56] == 8'hB0 && !src_mem[index][64]) return index;
+        return -1;
+      end
+      while (index < last && !src_mem[index][64]) index++;
+      index++;
+    end
+    return -1;
+  endfunction
+
+  // Start each part from both resets with the source emptied, as a source restarting with the
+  // block would be. A part that fails then leaves no beats or busy job for the next one.
+  task automatic fresh_start(input string label);
+    check_idle_egress(label);
+    request_reset(BOTH, MIN_RESET);
+    do @(drive_done);
+    while (rst_core_n !== 1'b0);
+    src_ptr = src_count;
+    ing_presenting = 1'b0;
+    s_axis_tvalid = 1'b0;
+    ing_limit = src_count;
+    ing_hold_until = 0;
+    wait_reset_done();
+    expect_reset_beat(label);
+    wait_core_out_of_reset(label);
+    check_reset_values(label);
+    stopped_tag = -1;
+  endtask
+
+  // stop the running job while its source presents nothing
+  task automatic stop_unseen(input int kind, input string label);
+    logic [31:0] status;
+    bit ok;
+    cfg_wait(8);
+    if (kind == BY_RESET) begin
+      request_reset(CORE, MIN_RESET);
+      wait_reset_done();
+      expect_reset_beat(label);
+      wait_core_out_of_reset(label);
+      ing_limit = src_ptr;
+      read_status(status);
+      if (status[BUSY] || status[ERROR]) fail($sformatf("%s: STATUS 0x%08h after the core reset, expected BUSY and ERROR clear", label, status));
+      stopped_tag = exp_tag;
+    end else begin
+      csr_write(ADDR_CTRL, 32'h2 | (irq_en << 2), OKAY, {label, " ABORT"});
+      check_stopped(label, 7, 1'b1, ok);
+      finish_stopped(label, 7, 0, 1'b1);
+    end
+  endtask
+
+  // job A stopped with a look-alike of job B's start beat inside a later packet
+  task automatic lookalike_body(input int kind, input string label);
+    logic [31:0] status;
+    string job_a;
+    int first;
+    int last;
+    int look;
+    int column;
+    int stop_ptr;
+    bit ok;
+    fresh_start(label);
+    set_irq_en(1);
+    job_a = {label, ", job A"};
+
+    // Queue A with the look-alike as the first value beat of column 4, or of column 5 in the
+    // error case, whose ingress goes on staging until the stop and takes columns 0 to 3 first.
+    if (kind == BY_ERROR) load_case("err_huge");
+    else load_case("seq_ok");
+    if (!case_ok) return;
+    queue_in(0, 8'h15);
+    first = job_src_begin;
+    last = job_src_end;
+    column = kind == BY_ERROR ? 5 : 4;
+    look = value_beat(first, last, column);
+    if (look < 0) begin
+      fail($sformatf("%s: no value beat with tlast low in column %0d of %s", label, column, case_name));
+      return;
+    end
+    src_mem[look] = {1'b0, 64'h5354_2A00_0000_0000};
+    arm_expect(0, 8'h15);
+    program_job(8'h15, job_word(0, 1), job_word(0, 2), job_word(0, 3));
+    clear_flags();
+    start_job(job_a, 1'b0);
+
+    // stop A, inside column 1 unless its own error stops it
+    if (kind == BY_ERROR) begin
+      check_stopped(job_a, exp_code, 1'b0, ok);
+      finish_stopped(job_a, exp_code, exp_col, 1'b0);
+    end else begin
+      while (src_ptr - first < 70) @(mon_done);
+      if (kind == BY_ABORT) begin
+        csr_write(ADDR_CTRL, 32'h2 | (irq_en << 2), OKAY, {label, ", ABORT"});
+        check_stopped(job_a, 7, 1'b1, ok);
+        finish_stopped(job_a, 7, 0, 1'b1);
+      end else begin
+        request_reset(CORE, MIN_RESET);
+        wait_reset_done();
+        check_until_reset(job_a, ok);
+        wait_core_out_of_reset(job_a);
+        ing_limit = src_ptr;
+        read_status(status);
+        if (status[BUSY] || status[ERROR]) fail($sformatf("%s: STATUS 0x%08h after the core reset, expected BUSY and ERROR clear", job_a, status));
+        stopped_tag = 8'h15;
+      end
+    end
+    stop_ptr = src_ptr;
+    if (stop_ptr > look) fail($sformatf("%s: the look-alike (beat %0d of job A) was taken before A stopped", label, look - first));
+    $display("  %s: job A stopped after %0d of its %0d beats, the look-alike at beat %0d still queued",
+             label, stop_ptr - first, last - first, look - first);
+    csr_write(ADDR_JOB_TAG, 8'h15, OKAY, label);
+    expect_refusal(6, {label, ": START with job A's tag 0x15"});
+
+    // queue B behind the rest of A
+    load_case("edge_cancel");
+    if (!case_ok) return;
+    run_job(0, 8'h2A, {label, ", job B"});
+    if (src_ptr == job_src_end)
+      $display("  %s: %0d beats of job A dropped before job B's start beat", label, last - stop_ptr);
+  endtask
+
+  // two stopped streams waiting, both tags refused until a later start beat is taken
+  task automatic stale_tags_body(input int kind, input string label);
+    string job_a;
+    string job_b;
+    int first;
+    int a_end;
+    bit ok;
+    fresh_start(label);
+    set_irq_en(1);
+    job_a = {label, ", job A"};
+    job_b = {label, ", job B"};
+
+    // stop A by an error after its start beat, or before any beat is presented
+    a_end = 0;
+    if (kind == BY_ERROR) begin
+      load_case("err_zero");
+      if (!case_ok) return;
+      queue_in(0, 8'h31);
+      a_end = job_src_end;
+      arm_expect(0, 8'h31);
+      program_job(8'h31, job_word(0, 1), job_word(0, 2), job_word(0, 3));
+      clear_flags();
+      start_job(job_a, 1'b0);
+      check_stopped(job_a, exp_code, 1'b0, ok);
+      ing_hold_until = 32'h7FFF_FFFF;
+      finish_stopped(job_a, exp_code, exp_col, 1'b0);
+    end else begin
+      ing_hold_until = 32'h7FFF_FFFF;
+      load_case("edge_pivot");
+      if (!case_ok) return;
+      queue_in(0, 8'h31);
+      arm_expect(0, 8'h31);
+      program_job(8'h31, job_word(0, 1), job_word(0, 2), job_word(0, 3));
+      clear_flags();
+      start_job(job_a, 1'b0);
+      stop_unseen(kind, job_a);
+    end
+
+    // stop B before any beat of it is presented
+    load_case("rand0");
+    if (!case_ok) return;
+    queue_in(0, 8'h32);
+    first = job_src_begin;
+    arm_expect(0, 8'h32);
+    program_job(8'h32, job_word(0, 1), job_word(0, 2), job_word(0, 3));
+    clear_flags();
+    start_job(job_b, 1'b0);
+    stop_unseen(kind == BY_RESET ? BY_RESET : BY_ABORT, job_b);
+    if (src_ptr > first) fail($sformatf("%s: %0d beats of job B taken while its source presented none", label, src_ptr - first));
+    if (kind == BY_ERROR && src_ptr >= a_end) fail($sformatf("%s: job A's stream was taken whole, so only one stopped stream waits", label));
+
+    // check that both tags are refused
+    csr_write(ADDR_JOB_TAG, 8'h31, OKAY, label);
+    expect_refusal(6, {label, ": START with job A's tag 0x31"});
+    csr_write(ADDR_JOB_TAG, 8'h32, OKAY, label);
+    expect_refusal(6, {label, ": START with job B's tag 0x32"});
+
+    // run D with a new tag while the source presents every stream at full rate
+    load_case("rand1");
+    if (!case_ok) return;
+    ing_hold_until = 0;
+    run_job(0, 8'h33, {label, ", job D"});
+
+    // reuse A's tag, which D's start beat has freed
+    load_case("edge_pivot");
+    if (!case_ok) return;
+    run_job(0, 8'h31, {label, ", tag 0x31 after job D"});
+  endtask
+
+  // a configuration reset empties the record of stopped tags
+  task automatic cfg_reset_record(input string label);
+    string job_a;
+    int first;
+    bit ok;
+    fresh_start(label);
+    set_irq_en(1);
+    job_a = {label, ", job A"};
+
+    // abort A inside column 1
+    load_case("rand1");
+    if (!case_ok) return;
+    queue_in(0, 8'h15);
+    first = job_src_begin;
+    arm_expect(0, 8'h15);
+    program_job(8'h15, job_word(0, 1), job_word(0, 2), job_word(0, 3));
+    clear_flags();
+    start_job(job_a, 1'b0);
+    while (src_ptr - first < 60) @(mon_done);
+    csr_write(ADDR_CTRL, 32'h2 | (irq_en << 2), OKAY, {label, ", ABORT"});
+    check_stopped(job_a, 7, 1'b1, ok);
+    finish_stopped(job_a, 7, 0, 1'b1);
+    csr_write(ADDR_JOB_TAG, 8'h15, OKAY, label);
+    expect_refusal(6, {label, ": START with job A's tag before the reset"});
+
+    // reset the configuration domain, then run A's tag on a new stream
+    request_reset(CFG, MIN_RESET);
+    wait_reset_done();
+    check_reset_values(label);
+    set_irq_en(1);
+    load_case("rand0");
+    if (!case_ok) return;
+    run_job(0, 8'h15, {label, ", tag 0x15 after the reset"});
+  endtask
+
+  function automatic string stopped_part(input int part);
+    case (part)
+      1: return "look-alike start beat after ABORT";
+      2: return "look-alike start beat after an error stop";
+      3: return "look-alike start beat after a core reset";
+      4: return "two aborted streams waiting";
+      5: return "an error stop and an aborted stream waiting";
+      6: return "two streams stopped by core resets waiting";
+      7: return "stopped tag after a configuration reset";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic test_stopped();
+    int part;
+    int mark;
+    if (!$value$plusargs("part=%d", part)) part = 0;
+    if (part < 0 || part > 7) begin
+      fail($sformatf("stopped: no part %0d", part));
+      return;
+    end
+    desc_rate = 30;
+    for (int step = 1; step <= 7; step++) begin
+      if (part != 0 && step != part) continue;
+      mark = fail_count;
+      $display("part %0d: %s", step, stopped_part(step));
+      case (step)
+        1: lookalike(BY_ABORT, stopped_part(step));
+        2: lookalike(BY_ERROR, stopped_part(step));
+        3: lookalike(BY_RESET, stopped_part(step));
+        4: stale_tags(BY_ABORT, stopped_part(step));
+        5: stale_tags(BY_ERROR, stopped_part(step));
+        6: stale_tags(BY_RESET, stopped_part(step));
+        default: cfg_reset_record(stopped_part(step));
+      endcase
+      verdict($sformatf("part %0d, %s", step, stopped_part(step)), mark, "");
+    end
+  endtask
+
   task automatic test_desc();
     int lost;
     int checked;
@@ -3078,6 +3386,7 @@ module ldl_tb;
     else if (test_name == "resets") test_resets();
     else if (test_name == "minreset") test_minreset();
     else if (test_name == "desc") test_desc();
+    else if (test_name == "stopped") test_stopped();
     else if (test_name == "case") test_one_case();
     else fail({"unknown test ", test_name});
 

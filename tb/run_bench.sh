@@ -23,6 +23,7 @@ runs=(
   "+test=minreset +seed=18 +sweep=start"
   "+test=minreset +seed=19 +sweep=done +cfg_phase=1"
   "+test=desc +seed=20"
+  "+test=stopped +seed=21"
 )
 
 # check that the bench catches each fault of the shell, with --faults
