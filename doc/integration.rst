@@ -42,9 +42,10 @@ each edit. For your top and your software:
 - No pin, port, clock or constraint changes, and no cell is added, removed,
   moved or resized. The masks that change are M1 to M4 and V1 to V3; the
   cell layers and M5 to M7 with their vias are release 1.5's.
-- views/ldl.lef and the Liberty models serve both releases: the abstract is
-  the same, and the models built from the 1.5.1 layout agree with them
-  within 1% (the leakage) and the same timing.
+- views/ldl.lef serves both releases. The Liberty models and hand-off
+  constraints of release 1.5.1 are its own (views/eco/ at commit 4f20154),
+  since its revision constants change the setup arcs of ``s_axil_araddr``
+  by up to 15.47 ps at SS and 5.52 ps at FF.
 
 Changes in release 1.5
 ----------------------
@@ -209,8 +210,11 @@ Timing model, FF      views/ldl_ff.lib              The same at the fast corner.
 Hand-off constraints  views/ldl_func.sdc,           The sign-off constraints of each mode, with
                       views/ldl_shift.sdc           the clock arrivals measured on the extracted
                                                     layout written in for SS and FF.
-Parasitics            build/views/ldl_ss.spef,      Extracted from the routed wires at each
-                      build/views/ldl_ff.spef       corner.
+Parasitics            build/views/ldl_ss.spef,      Extracted from the routed wires, one file
+                      build/views/ldl_ff.spef       for each corner. The kit has one RC
+                                                    model, so both carry the same wires and
+                                                    every corner, sign-off included, is
+                                                    timed at that RC.
 Netlist               build/views/ldl.v             Written from the final layout, with the
                                                     clock tree, repair buffers and scan chains
                                                     and without taps and fill.
@@ -222,6 +226,14 @@ Pin order             views/ldl_pins.rst            Listed from the final layout
 Vt mix                views/ldl_vt_mix.rst          Counted from the final layout by unit
                                                     (``make vt-report``).
 ====================  ============================  ============================================
+
+The views here are those of release 1.6. Release 1.5.1 has timing models and
+hand-off constraints of its own, in views/eco/ at commit 4f20154, because its
+revision constants change the setup arcs of ``s_axil_araddr`` through the ID
+read logic by up to 15.47 ps at SS and 5.52 ps at FF against release 1.5's
+(the first entry of ``s_axil_araddr[9]``'s setup fall constraint reads
+131.62 ps in views/ldl_ss.lib and 147.09 ps in views/eco/ldl_ss.lib at that
+commit). Release 1.5's views/ldl.lef serves both.
 
 Set ``handoff_corner`` to SS or FF before you read a hand-off SDC. Its clock
 ports have no driving cell, because one there would enter every arc of the
@@ -336,24 +348,36 @@ least its minimum length.
      - Two cycles after assertion the job and the descriptor pipe are cleared
        and ``s_axis_tready``, ``m_axis_tvalid`` and ``desc_out_valid`` are
        low. STATUS shows CORE_RESET, START and job register writes answer
-       SLVERR, and a running job is marked stopped with its tag.
+       SLVERR, and a running job is marked stopped with its tag. The ingress
+       keeps its place in the input stream.
      - Read STATUS until CORE_RESET is 0, then write the job registers and
-       START. If a job was running, START with its tag is refused (code 6),
-       so give the next job a new tag. The first egress beat is a status beat
-       with code 0xFF, tag 0 and column 0xFF, and ``s_axis_tready`` stays low
-       until START is accepted.
+       START. If a job was running, START with its tag is refused (code 6)
+       until another job stops, so give the next job a new tag. Its search
+       drops the stopped job's remaining beats. The first egress beat is a
+       status beat with code 0xFF, tag 0 and column 0xFF, and
+       ``s_axis_tready`` stays low until START is accepted.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
-     - The CSRs, ``irq`` and the AXI4-Lite handshakes are reset. The core
-       sees no command, and a running job goes on but its DONE is lost.
+     - The CSRs, ``irq`` and the AXI4-Lite handshakes are reset, and the
+       record of stopped tags is cleared. The core sees no command. A running
+       job goes on but loses its DONE or ERROR, and its tag is not recorded
+       if it then stops.
      - The AXI4-Lite ready outputs rise two ``clk_cfg`` cycles after release.
-       The registers are back at their reset values, so write the job
-       registers and IRQ_EN again. Learn the end of a job that was running
-       from the egress stream, and wait for its last packet before START.
+       The registers are back at their reset values, except COLS_DONE and
+       ERR_COL, which keep the core's values, so write the job registers and
+       IRQ_EN again. Learn the end of a job that was running from the egress
+       stream, and wait for its last packet before START. No tag is refused,
+       so give the next job a tag that no stopped job still waiting on the
+       ingress used.
    * - Both
      - 4 ``clk_cfg`` cycles
-     - Both of the above.
-     - As after ``rst_core_n``.
+     - Both of the above, and the ingress takes the next beat as standing at
+       a packet boundary, as after power-up.
+     - Read STATUS until CORE_RESET is 0, then write the job registers and
+       START. No tag is refused after both resets, so give the next job a
+       tag that the stopped job did not use, and restart the stream source
+       with the block. The first egress beat is the reset status beat, and
+       ``s_axis_tready`` stays low until START is accepted.
 
 Clear a hung job with ABORT rather than with a core reset, because ABORT
 does not touch the descriptor bus.
@@ -366,7 +390,9 @@ two register stages. The data registers load only with valid, so
 ``desc_out_data`` and ``desc_out_sideband`` hold their last valid value while
 ``desc_out_valid`` is low. Hold ``desc_in_valid`` low while ``rst_core_n`` is
 asserted and for three ``clk_core`` cycles after it is released. The two
-descriptors in flight when a core reset begins are lost.
+descriptors in flight when a core reset begins still come out, because
+``desc_out_valid`` falls two ``clk_core`` cycles after ``rst_core_n`` falls,
+so do not send them again.
 
 The bus enters on the west edge and leaves on the east edge in a 30 um band
 centred on the die's mid-height (70.2 um). Each ``desc_in`` bit and its

@@ -127,12 +127,49 @@ clears the target map, and the egress ends the stream with a status beat that
 carries code 7. ABORT while no job runs has no effect. A stop that an error
 causes waits until the egress has sent every packet that precedes the error
 in stream order, so the output of a stopped job does not depend on stream
-timing.
+timing. ABORT during that wait takes the stop at once with the error's code
+and column.
 
 START is refused with SLVERR, and START_ERR is set in STATUS (see the
 interface notes), if the core is in reset, a job is running, JOB_COLS is
-zero, JOB_LIVE is over 85, JOB_STAGE is over 256, or JOB_TAG equals the tag
-of a job that was stopped by an error, ABORT or core reset.
+zero, JOB_LIVE is over 85, JOB_STAGE is over 256, or JOB_TAG is a recorded
+stopped tag (code 6). The configuration domain keeps two records of stopped
+jobs: the tag of the last job stopped by an error, ABORT or core reset, which
+the next stop replaces, and the tags of every job stopped since the ingress
+last took a start beat, which are forgotten when it takes one, because every
+beat of the streams queued before it has then gone by. A configuration reset
+(``rst_cfg_n`` alone or with ``rst_core_n``) clears both. With several stopped
+streams waiting, each of their tags is refused until a later job's start beat
+is taken.
+
+Stopped streams
+---------------
+
+A stopped job can leave beats on the ingress, and a job stopped before its
+start beat was taken leaves its whole stream. The ingress keeps its place in
+the input stream through every stop, so that the next job drops those beats
+and takes none of them for its start beat.
+
+A beat stands at a packet boundary when it is the first beat taken after both
+resets (``rst_core_n`` and ``rst_cfg_n`` asserted together, which is what
+power-up is), when the beat taken before it had tlast high, or when the beat
+taken before it stood at a boundary and had 0x5354 in bits 63:48, because a
+start beat is a packet of its own whatever its tlast. Every beat that the
+ingress handshakes counts, dropped or staged. An error, ABORT or core reset
+alone does not move the place, and a reset of both domains together sets it
+to a boundary.
+
+After an accepted START the ingress takes as the job's start beat the first
+beat that stands at a packet boundary with 0x5354 in bits 63:48 and JOB_TAG in
+bits 47:40 (other bits and tlast ignored), and drops every beat before it. A
+beat inside a packet (a value, header or structure beat) is never taken as a
+start beat. The remaining beats of a stopped job, and the whole stream of a
+job stopped before its start beat was taken, are therefore dropped by the
+next accepted job's search. After a configuration reset, or after both
+resets, while stopped streams still wait, the host must give the next job a
+tag that none of them used. After both resets the ingress also takes the next
+beat as standing at a boundary, so the stream source should restart with the
+block.
 
 Live set and job limits
 -----------------------
@@ -140,12 +177,21 @@ Live set and job limits
 The factor store holds 85 slots. A slot holds one block of up to 6x6 values.
 A supernode j with n off-diagonal blocks holds 2n+1 slots while it is
 current: its diagonal slot, one slot for each original block (which later
-holds U_ij) and one for each L_ij. Targets hold one slot each from their first
-update until their own column is initialized. The U slots are freed when the
-supernode's updates are done; the diagonal and L slots when, in addition,
-the supernode's egress packet has been sent. When no slot is free and some
-are waiting for release, allocation stalls. JOB_LIVE is the host's bound on
-the live set (the model's live_slots), and START refuses a bound over 85.
+holds U_ij) and one for each L_ij. The copy takes the diagonal slot and the U
+slots, each once its block header has passed, and the solve takes the L slot
+of each block in order. A block whose target exists takes over the target's
+slot as its L slot, and any other block takes a free slot. A target holds one
+slot from its first update until its column's solve takes it over, and a
+diagonal target until its diagonal block is initialized. The U slots are
+freed when the supernode's updates are done, the diagonal and L slots when,
+in addition, the supernode's egress packet has been sent.
+
+When no slot is free and some are waiting for release, allocation stalls.
+When none is waiting, the job stops with LIVE_OVERFLOW. The slots that earlier
+supernodes hold for their egress therefore count as free, and a supernode's
+packet needs its own 2n+1 slots beside the live targets. JOB_LIVE is the
+host's bound on the live set (the model's live_slots), and START refuses a
+bound over 85.
 
 A supernode's staged size is 1 + ceil(n/2) + sum over its blocks of
 (1 + cols x ceil(rows/2)) beats, at most 256 (JOB_STAGE). A job has at most
@@ -163,11 +209,22 @@ shapes that fit:
   the landmarks eliminated first (live_slots 77 for the bench's case).
 
 The job registers are captured at START, so a configuration reset during a
-job does not change it. Errors are checked in stream order. Within a column
-the order is: a staged packet over 256 beats, the header and structure
-checks of the copy (a structure row at or beyond JOB_COLS is a STRUCT error),
-the pivot checks in column order, the check for leftover targets after the
-column's blocks are initialized, and LIVE_OVERFLOW during its updates.
+job does not change it. Errors are checked in stream order. Within column j
+the order is:
+
+1. a staged packet over 256 beats (STAGE_OVERFLOW),
+2. the column header, the structure words and the position of tlast
+   (STRUCT, which includes a structure row at or beyond JOB_COLS),
+3. the diagonal block's header and slot, then the header and U slot of each
+   block below in order (STRUCT or LIVE_OVERFLOW),
+4. the pivot checks in column order,
+5. the L slot of each block below in order (LIVE_OVERFLOW),
+6. the check for leftover targets after the column's blocks are initialized
+   (STRUCT),
+7. the slot of each new target during the updates (LIVE_OVERFLOW).
+
+A job stopped at steps 1 to 6 sends the packets of the columns before j, and
+one stopped at step 7 sends column j's packet too, before the status beat.
 Reserved header bits and the start beat's tlast are ignored.
 
 Units and pipelines
@@ -283,15 +340,19 @@ rst_core_n   4 clk_core cycles  Core in reset after 2 cycles: the job and the
                                 CSRs show CORE_RESET, refuse START and job
                                 register writes with SLVERR, and a running
                                 job is marked stopped with its tag.
-rst_cfg_n    4 clk_cfg cycles   CSRs, irq and the AXI4-Lite handshakes reset.
-                                The core sees no command; a running job
-                                continues and its DONE is lost.
-both         4 clk_cfg cycles   Both of the above.
+rst_cfg_n    4 clk_cfg cycles   CSRs, irq, the AXI4-Lite handshakes and the
+                                record of stopped tags reset. The core sees
+                                no command. A running job continues, but its
+                                DONE or ERROR is lost and its tag is not
+                                recorded if it stops.
+both         4 clk_cfg cycles   Both of the above, and the ingress takes the
+                                next beat as standing at a packet boundary.
 ===========  =================  =============================================
 
 After a core reset, the egress sends one status beat with code RESET before
 its next packet header. The ingress keeps ``s_axis_tready`` low until the
-next START is accepted.
+next START is accepted, and keeps its place in the input stream (Stopped
+streams).
 
 That status beat is the first egress beat after a core reset
 (``m_axis_tdata`` = 0x5E00_FF00_0000_00FF, ``m_axis_tlast`` high).

@@ -408,6 +408,27 @@ def case_err_live():
     return Case("err_live", [finish(job, 0xC5)])
 
 
+def case_err_live_solve():
+    # Leave 70 targets from columns 0 and 1, then give column 2 eight rows that none of them covers.
+    # Its 17 slots and the targets make 87, so an L slot of its solve finds none free.
+    rng = np.random.default_rng(9903)
+    widths = [3] * 26
+    pattern = {(i, 0) for i in range(11, 21)} | {(i, 1) for i in range(21, 26)} | {(i, 2) for i in range(3, 11)}
+    job = make_job(widths, pattern, rng)
+    return Case("err_live_solve", [finish(job, 0xC7)])
+
+
+def case_err_live_copy():
+    # Leave 82 diagonal targets, one from each of columns 0 to 81, then give column 82 three rows.
+    # Its U slots run out at the copy, ahead of the zero pivot in its diagonal block.
+    rng = np.random.default_rng(9904)
+    widths = [3] * 168
+    pattern = {(86 + k, k) for k in range(82)} | {(i, 82) for i in range(83, 86)}
+    job = make_job(widths, pattern, rng)
+    job.columns[82].diagonal[0][0] = 0
+    return Case("err_live_copy", [finish(job, 0xC8)])
+
+
 def case_err_stage():
     # Put 13 pose blocks below column 2, 274 staged beats
     rng = np.random.default_rng(9902)
@@ -455,6 +476,8 @@ def build_cases():
         case_err_struct_count,
         case_err_struct_leftover,
         case_err_live,
+        case_err_live_solve,
+        case_err_live_copy,
         case_err_stage,
         case_seq_ok,
         case_seq_err,

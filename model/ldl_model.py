@@ -167,14 +167,27 @@ def is_start(data, tag):
     return (data >> 48) == START_CODE and ((data >> 40) & 0xFF) == tag
 
 
-def read_packets(beats, tag, cols):
-    """Yield the first cols packets after the start beat; an unterminated tail is yielded with a flag."""
-    position = 0
-    while position < len(beats) and not is_start(beats[position][1], tag):
-        position += 1
-    if position == len(beats):
-        raise StreamError(f"no start beat with tag {tag:#04x}")
-    position += 1
+def boundaries(beats):
+    """Yield for every beat whether it stands at a packet boundary, the first beat after both resets included."""
+    boundary = True
+    for tlast, data in beats:
+        yield boundary
+        boundary = bool(tlast) or (boundary and (data >> 48) == START_CODE)
+
+
+def find_start(beats, tag, place=0):
+    """Return the position of the start beat that a search from place takes."""
+    for position, boundary in enumerate(boundaries(beats)):
+        if position >= place and boundary and is_start(beats[position][1], tag):
+            return position
+    raise StreamError(f"no start beat with tag {tag:#04x} at a packet boundary after beat {place}")
+
+
+def read_packets(beats, tag, cols, place=0):
+    """Yield the first cols packets after the start beat that a search from place takes, with a flag that is False for an unterminated tail.
+
+    The beats are the stream from both resets on, because every one of them moves the packet boundary."""
+    position = find_start(beats, tag, place) + 1
 
     for _ in range(cols):
         packet = []
@@ -204,8 +217,10 @@ def read_values(data, start, rows, cols):
 
 
 def parse_packet(data, index, cols):
-    """Return (Column, NONE) for a well-formed packet at position index, else (None, STRUCT)."""
-    fail = (None, STRUCT)
+    """Return (Column, NONE, blocks) for a well-formed packet at position index, else (None, STRUCT, blocks).
+
+    blocks counts the block headers, diagonal first, that match before the first fault."""
+    fail = (None, STRUCT, 0)
 
     # Check the column header
     header = data[0]
@@ -229,33 +244,28 @@ def parse_packet(data, index, cols):
         rows.append((row, size))
         previous = row
 
+    # Require tlast where the structure puts the last beat
+    if len(data) != packet_length(Column(width, rows, None, None)):
+        return fail
+
     # Check every block header and take its values
     position = words_end
     blocks = []
     for row, size in [(index, width)] + rows:
-        if position >= len(data):
-            return fail
         word = data[position]
         fields = (word >> 56, (word >> 48) & 0xFF, (word >> 40) & 0xFF, word & 0xFF)
         if fields != (BLOCK_CODE, size, width, row):
-            return fail
-        length = width * ((size + 1) // 2)
-        if position + 1 + length > len(data):
-            return fail
+            return None, STRUCT, len(blocks)
         blocks.append(read_values(data, position + 1, size, width))
-        position += 1 + length
-
-    # Require tlast on the last beat
-    if position != len(data):
-        return fail
-    return Column(width, rows, blocks[0], blocks[1:]), NONE
+        position += block_beats(size, width)
+    return Column(width, rows, blocks[0], blocks[1:]), NONE, len(blocks)
 
 
 def decode_ingress(beats, tag, cols):
     """Inverse of encode_ingress for a well-formed stream."""
     columns = []
     for index, (packet, terminated) in enumerate(read_packets(beats, tag, cols)):
-        column, code = parse_packet(packet, index, cols) if terminated else (None, STRUCT)
+        column, code, _ = parse_packet(packet, index, cols) if terminated else (None, STRUCT, 0)
         if code:
             raise ValueError(f"packet {index} is not well formed")
         columns.append(column)
@@ -363,8 +373,8 @@ def egress_packet(tag, index, column_width, rows, diagonal_block, lower_blocks):
 
 # Job run
 
-def run_stream(beats, tag, cols):
-    """Compute the egress of one job from its ingress beats."""
+def run_stream(beats, tag, cols, place=0):
+    """Compute the egress of one job from the ingress beats, its search beginning at beat place."""
     if not 1 <= cols <= MAX_COLS:
         raise ValueError(f"JOB_COLS {cols}")
     result = Result([])
@@ -380,18 +390,26 @@ def run_stream(beats, tag, cols):
         result.beats.append(status_beat(tag, code, index))
         return result
 
-    for k, (data, terminated) in enumerate(read_packets(beats, tag, cols)):
+    # The slots of earlier columns count as free, because the engine stalls until their egress frees them
+    for k, (data, terminated) in enumerate(read_packets(beats, tag, cols, place)):
+        held = 0
+
         # Stage and copy
         if len(data) > STAGE_BEATS:
             return stop(STAGE_OVERFLOW, k, False)
         if not terminated:
             raise StreamError(f"stream ends inside packet {k}")
-        column, code = parse_packet(data, k, cols)
+        column, code, headers = parse_packet(data, k, cols)
+
+        # Take the diagonal slot and the U slots, each after its block header
+        for _ in range(headers):
+            if held + len(targets) >= SLOTS:
+                return stop(LIVE_OVERFLOW, k, False)
+            held += 1
         if code:
             return stop(code, k, False)
         width = column.width
         count = len(column.rows)
-        held = 2 * count + 1
 
         # Initialize and factor the diagonal
         v = initialize(column.diagonal, take_target(targets, (k, k), width, width), width, width)
@@ -399,14 +417,19 @@ def run_stream(beats, tag, cols):
         if code:
             return stop(code, k, False)
 
-        # Initialize and solve the blocks below
+        # Initialize and solve the blocks below, each L slot taken over from its target or new
         uppers = []
         lowers = []
         for (row, size), block in zip(column.rows, column.blocks):
-            v = initialize(block, take_target(targets, (row, k), size, width), size, width)
+            target = take_target(targets, (row, k), size, width)
+            if target is None and held + len(targets) >= SLOTS:
+                return stop(LIVE_OVERFLOW, k, False)
+            held += 1
+            v = initialize(block, target, size, width)
             upper, result_block = solve(v, size, width, lower, inverse)
             uppers.append(upper)
             lowers.append(result_block)
+
         # Stop on a target that struct(k) does not list
         if any(key[1] == k for key in targets):
             return stop(STRUCT, k, False)
@@ -415,14 +438,12 @@ def run_stream(beats, tag, cols):
         result.factors.append((column.rows, diagonal_block, lowers))
 
         # Update the targets, k outer and i inner
-        # A new target is refused only beyond 85 slots without the previous column's,
-        # because the engine stalls until that column's egress frees them.
         for a, (row_k, size_k) in enumerate(column.rows):
             for b in range(a, count):
                 row_i, size_i = column.rows[b]
                 key = (row_i, row_k)
                 if key not in targets:
-                    if len(targets) + 1 + held > SLOTS:
+                    if held + len(targets) >= SLOTS:
                         return stop(LIVE_OVERFLOW, k, True)
                     targets[key] = [[PZERO] * size_k for _ in range(size_i)]
                 update(targets[key], uppers[b], lowers[a], size_i, size_k, width)

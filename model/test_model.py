@@ -38,6 +38,8 @@ EXPECTED_STOPS = {
     "err_struct_count": (model.STRUCT, 1, False),
     "err_struct_leftover": (model.STRUCT, 2, False),
     "err_live": (model.LIVE_OVERFLOW, 0, True),
+    "err_live_solve": (model.LIVE_OVERFLOW, 2, False),
+    "err_live_copy": (model.LIVE_OVERFLOW, 82, False),
     "err_stage": (model.STAGE_OVERFLOW, 2, False),
     "seq_err/1": (model.PIVOT_HUGE, 2, False),
 }
@@ -378,19 +380,86 @@ def check_limits(run):
 
 
 def check_sequence(case):
-    """Every later job needs a new tag, and no earlier beat may pass for its start beat."""
-    earlier = []
+    """A later job is not refused its tag, and its search finds its own start beat from any place after the previous one's."""
+    stream = []
     previous = None
+    offset = 0
     for run in case.runs:
-        if earlier:
-            if run.tag == previous:
-                return f"tag {run.tag:#04x} repeats"
-            start = model.start_beat(run.tag)[1]
-            hits = [n for n, (_, data) in enumerate(earlier) if model.is_start(data, run.tag)]
-            if hits:
-                return f"beats {hits} look like start beat {start:016x}"
-        earlier += run.beats
-        previous = run.tag
+        if previous is not None:
+            if previous.result.code and run.tag == previous.tag:
+                return f"tag {run.tag:#04x} of the stopped job before it is refused"
+            joined = stream + run.beats
+            for place in range(offset + 1, len(stream) + 1):
+                try:
+                    start = model.find_start(joined, run.tag, place)
+                except model.StreamError:
+                    start = None
+                if start != len(stream):
+                    return f"a search from beat {place} takes beat {start}, not the job's own start beat {len(stream)}"
+        offset = len(stream)
+        stream += run.beats
+        previous = run
+    return None
+
+
+def check_sequence_faults():
+    """The sequence check must fail on a reused stopped tag and on a start beat of the next job inside the stream before it."""
+    first = gen_cases.base_job(1202)
+    first.columns[2].diagonal[1][1] = gen_cases.HUGE_PIVOT
+    second = gen_cases.make_job([3], set(), np.random.default_rng(1206))
+    stopped = gen_cases.finish(first, 0x61)
+    if not check_sequence(gen_cases.Case("reused", [stopped, gen_cases.finish(second, 0x61)])):
+        return "the tag of a stopped job passed"
+
+    # Place a start beat of the next job at a packet boundary of the first job's stream
+    beats = list(stopped.beats)
+    _, end = gen_cases.packet_span(beats, 4)
+    beats.insert(end, model.start_beat(0x62))
+    stray = gen_cases.Run(0x61, stopped.cols, beats, stopped.live, stopped.stage, stopped.result, first)
+    if not check_sequence(gen_cases.Case("stray", [stray, gen_cases.finish(second, 0x62)])):
+        return "a start beat at a packet boundary of the earlier stream passed"
+    return None
+
+
+def check_boundaries():
+    """Only a beat at a packet boundary can be a start beat, and a start beat is a packet of its own."""
+    start = model.start_beat(0x2A)[1]
+    beats = [(0, start), (0, start), (1, 0), (1, start), (0, 0xC0), (0, start), (1, 0)]
+    want = [True, True, True, True, True, False, False]
+    got = list(model.boundaries(beats))
+    if got != want:
+        return f"boundaries {got}, want {want}"
+    positions = [model.find_start(beats, 0x2A, place) for place in range(4)]
+    if positions != [0, 1, 3, 3]:
+        return f"start beats {positions}"
+    try:
+        position = model.find_start(beats, 0x2A, 4)
+    except model.StreamError:
+        return None
+    return f"beat {position} inside a packet taken as a start beat"
+
+
+def check_stopped_stream():
+    """A value beat of a stopped job that reads as the next job's start beat is dropped with the rest."""
+    # Put 0x53542A00 in row 1 and +0.0 in row 0 of block column 2 in column 4's first block below
+    first = gen_cases.base_job(1204)
+    block = first.columns[4].blocks[0]
+    block[0][2] = PZERO
+    block[1][2] = 0x53542A00
+    beats = model.encode_ingress(first, 0x15)
+    lookalike = [n for n, (tlast, data) in enumerate(beats) if data == 0x53542A0000000000 and not tlast]
+    if len(lookalike) != 1:
+        return f"look-alike beats at {lookalike}"
+
+    second = gen_cases.finish(gen_cases.make_job([6], set(), np.random.default_rng(1205)), 0x2A)
+    joined = beats + second.beats
+    for place in range(1, len(beats) + 1):
+        position = model.find_start(joined, 0x2A, place)
+        if position != len(beats):
+            return f"a search from beat {place} takes beat {position}, the next job's start beat is beat {len(beats)}"
+    result = model.run_stream(joined, 0x2A, 1, 1)
+    if result.code or result.beats != second.result.beats:
+        return "the next job's egress differs from its own"
     return None
 
 
@@ -412,6 +481,9 @@ def main():
     checks = Checks()
     checks.run("stream formats", check_formats)
     checks.run("pivot limits", check_pivot_limits)
+    checks.run("packet boundaries", check_boundaries)
+    checks.run("stopped stream", check_stopped_stream)
+    checks.run("sequence faults", check_sequence_faults)
 
     for case in gen_cases.build_cases():
         for number, run in enumerate(case.runs):

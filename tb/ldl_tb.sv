@@ -2065,6 +2065,8 @@ module ldl_tb;
       15: return "err_struct_leftover";
       16: return "err_live";
       17: return "err_stage";
+      18: return "err_live_solve";
+      19: return "err_live_copy";
       default: return "";
     endcase
   endfunction
@@ -2082,7 +2084,7 @@ module ldl_tb;
 
     // stop codes 1 to 6
     mark = fail_count;
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < 20; i++) begin
       if (i == 5) begin
         verdict("R10 pivot codes on err_zero, err_zero_sub, err_inf, err_nan and err_huge", mark, "");
         mark = fail_count;

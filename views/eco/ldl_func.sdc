@@ -1,125 +1,0 @@
-# Pirapora-LDL functional mode, hand-off constraints
-#
-# Written by constraints/handoff_sdc.py from constraints/ldl_func.sdc and
-# constraints/ldl_func_signoff.sdc, the mode's sign-off constraints, after the clock tree. The
-# port budgets there count from the clock arrival at the register nearest the mean arrival. Here
-# that arrival is resolved into the figures below, measured on the final layout with its
-# extracted wires at each corner. As with a reference pin, the late arrival serves -max and the
-# early one -min, added to an input delay and taken off an output delay. Set handoff_corner to
-# SS or FF before reading this file.
-
-set_units -time ps -capacitance fF
-
-# Clocks
-# The core period is set here alone: every other time in this file that follows it is derived
-# from it, and synthesis, the layout flow and the hand-off constraints read it from here.
-# 937 ps is the 1,066.5 MHz speed grade, a quarter of the LPDDR4X-4266 data rate.
-set core_period 937
-create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup 32 [get_clocks clk_core]
-set_clock_uncertainty -hold 10 [get_clocks clk_core]
-
-# clk_cfg is divided from clk_core outside the block and rises with every other clk_core edge,
-# so both are created in phase and timed together, with no clock groups.
-create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports clk_cfg]
-set_clock_uncertainty -setup 45 [get_clocks clk_cfg]
-set_clock_uncertainty -hold 10 [get_clocks clk_cfg]
-
-# Propagate clocks through the built tree
-set_propagated_clock [all_clocks]
-
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# The SRAM macros have a typical view only, so their own delays get twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
-
-# Drivers and loads
-# The clock ports have no driving cell, which would otherwise enter every arc of the
-# block's timing models.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 5 [all_outputs]
-
-# Budgets count from the mean clock arrival at the registers
-# Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_ctrl.st_rd_addr[4]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[17]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_desc_pipe.desc_out_data[116]$_DFF_P_/CLK (clk_core), u_csr.rdata[0]$_DFFE_PP_/CLK (clk_cfg)
-set clock_arrival {
-    SS {clk_core {late 363.8 early 310.9} clk_cfg {late 428.3 early 375.9}}
-    FF {clk_core {late 210.4 early 181.0} clk_cfg {late 228.5 early 201.0}}
-}
-if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
-    error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
-}
-set core_outside_late [dict get $clock_arrival $::handoff_corner clk_core late]
-set core_outside_early [dict get $clock_arrival $::handoff_corner clk_core early]
-set cfg_outside_late [dict get $clock_arrival $::handoff_corner clk_cfg late]
-set cfg_outside_early [dict get $clock_arrival $::handoff_corner clk_cfg early]
-
-# Ingress stream
-set ingress_in [get_ports {s_axis_tdata[*] s_axis_tlast s_axis_tvalid}]
-set_input_delay -clock clk_core -max [expr {540 + $core_outside_late}] $ingress_in
-set_input_delay -clock clk_core -min [expr {0 + $core_outside_early}] $ingress_in
-set_output_delay -clock clk_core -max [expr {540 - $core_outside_late}] [get_ports s_axis_tready]
-set_output_delay -clock clk_core -min [expr {0 - $core_outside_early}] [get_ports s_axis_tready]
-
-# Egress stream
-set egress_out [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay -clock clk_core -max [expr {480 - $core_outside_late}] $egress_out
-set_output_delay -clock clk_core -min [expr {0 - $core_outside_early}] $egress_out
-set_input_delay -clock clk_core -max [expr {480 + $core_outside_late}] [get_ports m_axis_tready]
-set_input_delay -clock clk_core -min [expr {0 + $core_outside_early}] [get_ports m_axis_tready]
-
-# Descriptor bus
-set descriptor_in [get_ports {desc_in_data[*] desc_in_sideband[*] desc_in_valid}]
-set descriptor_out [get_ports {desc_out_data[*] desc_out_sideband[*] desc_out_valid}]
-set_input_delay -clock clk_core -max [expr {430 + $core_outside_late}] $descriptor_in
-set_input_delay -clock clk_core -min [expr {0 + $core_outside_early}] $descriptor_in
-set_output_delay -clock clk_core -max [expr {430 - $core_outside_late}] $descriptor_out
-set_output_delay -clock clk_core -min [expr {0 - $core_outside_early}] $descriptor_out
-
-# AXI4-Lite and interrupt
-set axil_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
-                        s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
-set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
-                         s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
-set_input_delay -clock clk_cfg -max [expr {1070 + $cfg_outside_late}] $axil_in
-set_input_delay -clock clk_cfg -min [expr {0 + $cfg_outside_early}] $axil_in
-set_output_delay -clock clk_cfg -max [expr {1070 - $cfg_outside_late}] $axil_out
-set_output_delay -clock clk_cfg -min [expr {0 - $cfg_outside_early}] $axil_out
-
-# Scan
-# scan_en stays free in this mode, so that the shift paths between flops get their hold repair.
-# It changes only between shift and capture, so it gets a short outside delay to leave its
-# buffer tree across the block most of the period.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_core -max [expr {100 + $core_outside_late}] [get_ports scan_en]
-set_input_delay -clock clk_core -min [expr {0 + $core_outside_early}] [get_ports scan_en]
-set_input_delay -clock clk_core -max [expr {400 + $core_outside_late}] $core_scan_in
-set_input_delay -clock clk_core -min [expr {0 + $core_outside_early}] $core_scan_in
-set_output_delay -clock clk_core -max [expr {400 - $core_outside_late}] $core_scan_out
-set_output_delay -clock clk_core -min [expr {0 - $core_outside_early}] $core_scan_out
-set_input_delay -clock clk_cfg -max [expr {400 + $cfg_outside_late}] [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min [expr {0 + $cfg_outside_early}] [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max [expr {400 - $cfg_outside_late}] [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min [expr {0 - $cfg_outside_early}] [get_ports {scan_out[7]}]
-
-# Resets
-set_input_delay 0 -clock clk_core [get_ports rst_core_n]
-set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
-# Each reset is asynchronous to both clocks and reaches only the first stage of its own
-# synchronizer, so its setup is bounded to one core period from the pin.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-# The first synchronizer stage may sample a reset edge late by one cycle, so hold is not checked.
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
-
-# Scan enable
-# scan_en is low in operation, so sign-off holds it there. The flow reads the functional
-# constraints without ldl_func_signoff.sdc and leaves scan_en free, so that the shift paths between
-# flops get their hold repair.
-set_case_analysis 0 [get_ports scan_en]

@@ -140,7 +140,7 @@ was made.
 
 | View | File |
 |---|---|
-| GDS, netlist, SPEF at SS (max RC) and FF (min RC) | build/views/ (release 1.5), build/eco/views/ (release 1.5.1) |
+| GDS, netlist, SPEF at SS and FF (the kit has one RC model, so both carry the same wires and every corner, sign-off included, is timed at that RC) | build/views/ (release 1.5), build/eco/views/ (release 1.5.1) |
 | LEF abstract | views/ldl.lef |
 | Liberty models at SS and FF | views/ldl_ss.lib, views/ldl_ff.lib (release 1.5); views/eco/ldl_ss.lib, views/eco/ldl_ff.lib (release 1.5.1) |
 | Hand-off SDC of each mode | views/ldl_func.sdc, views/ldl_shift.sdc; views/eco/ for release 1.5.1 |
