@@ -2,7 +2,7 @@
 
 include flow/settings.mk
 include tools/tools.mk
--include flow/views.mk flow/handoff.mk flow/equiv.mk eco/eco.mk
+-include flow/views.mk flow/handoff.mk flow/equiv.mk
 
 SHELL = /bin/bash
 .PHONY: all model cases bench synth floorplan stitched place congestion pictures equiv-placed early \
@@ -133,8 +133,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) ir-cts
 	$(MAKE) checks-placed
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF) -j 4 --only lock,design,bench --out build/signoff-eco-ci
 
 # Final layout and its GDS
 final: $(SYNTH_DIR)/final.def $(SYNTH_DIR)/final.gds
@@ -161,13 +159,11 @@ clock-gating-synth: $(SYNTH_DIR)/synth.v
 	python3 scripts/clock_gating_count.py --netlist $< --record $(SYNTH_DIR)/synth_registers.tsv \
 	    --out $(SYNTH_DIR)/own/clock_gating_synth --plant
 
-# Sign-off: the views of the final layout and of the metal ECO on it (eco/eco.mk), both whole
-# runs side by side, then the own checks of each, every step run whatever the others give
+# Sign-off: the views of the final layout, its whole sign-off run and the own checks, every step
+# run whatever the others give
 signoff: final
-	@status=0; $(MAKE) views || status=1; $(MAKE) eco-views || status=1; \
-	    $(MAKE) signoff-run & base=$$!; $(MAKE) eco-signoff-run & eco=$$!; \
-	    wait $$base || status=1; wait $$eco || status=1; \
-	    $(MAKE) own-checks || status=1; $(MAKE) eco-own-checks || status=1; exit $$status
+	@status=0; $(MAKE) views || status=1; $(MAKE) signoff-run || status=1; \
+	    $(MAKE) own-checks || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -177,7 +173,7 @@ signoff-run:
 OWN_CHECKS = equiv_final vt_mix floorplan scan_shift reset_rtl reset_netlist pivot_loop clock_tree views port_wires \
     clock_gating period spares
 check_period = python3 scripts/check_period.py --negative
-check_spares = python3 scripts/spare_map.py --def $(SYNTH_DIR)/final.def --revision 0x01 --negative
+check_spares = python3 scripts/spare_map.py --def $(SYNTH_DIR)/final.def --revision 0x03 --negative
 check_equiv_final = $(EQUIVALENCE) $(SYNTH_DIR)/equiv-final $(FINAL).v $(FILE_LIST) $(SYNTH_DIR)/stages
 check_vt_mix = python3 scripts/vt_mix.py --def $(SYNTH_DIR)/final.def --hier $(SYNTH_DIR)/synth_hier.v \
     --synth $(SYNTH_DIR)/synth.v

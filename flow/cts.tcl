@@ -153,6 +153,36 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set ::clock_tree_built 1
 
+# Enter each clock port through a buffer of one size at its pin
+# The outside driver's delay follows the load on the pin, and the two trees' roots loaded the
+# pins very differently: the clk_core pin carried 10.7 fF of wire to a root buffer 78 um away and
+# the clk_cfg pin 0.6 fF, so a BUFx2 outside put clk_core 57 ps behind clk_cfg at SS. With a
+# buffer of one size beside each pin, both pins carry the same small load, and clocks delivered
+# in phase at the pins stay in phase.
+set clock_port_cells {}
+foreach port {clk_core clk_cfg} {
+    set bterm [$block findBTerm $port]
+    insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_name ${port}_port
+    set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+    if {[llength $loads] != 1} { error "cts: $port drives [llength $loads] cells after its port buffer went in" }
+    set cell [lindex $loads 0]
+    set pin_box [$bterm getBBox]
+    set master [$cell getMaster]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {[$pin_box yMax] + round($clock_port_inset * $dbu)}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend clock_port_cells $cell
+}
+puts "cts: [join_strip] clock port buffers join the lane strip"
+detailed_placement
+require_legal_placement
+foreach cell $clock_port_cells {
+    lassign [$cell getLocation] x y
+    puts [format "cts: %s enters through %s (%s) at (%.3f, %.3f) um" [[[$cell findITerm A] getNet] getName] \
+              [$cell getName] [[$cell getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Bring the buffers behind each clock gate to their loads
 # The tree builder legalizes its buffers itself, and those of a gate in the lane strip, which is
 # closed to cells outside its group, went past the bank wall: one stood 78 um from its gate and
@@ -473,7 +503,7 @@ global_connect
 # Both clocks rise together at the pins, so the core's tree is matched at the root of the
 # configuration tree, one buffer at a time, while that brings the means closer.
 set core_arrival [mean_clock_arrival clk_core slow]
-set root [[$block findBTerm clk_cfg] getNet]
+set root [[[lindex $clock_port_cells 1] findITerm Y] getNet]
 for {set step 0} {$step < 40} {incr step} {
     set gap [expr {$core_arrival - [mean_clock_arrival clk_cfg slow]}]
     if {$gap <= $clock_balance_step / 2.0} break
@@ -482,6 +512,9 @@ for {set step 0} {$step < 40} {incr step} {
 }
 puts [format "cts: clk_cfg mean arrival %.1f ps, clk_core %.1f ps at the slow corner" \
           [mean_clock_arrival clk_cfg slow] $core_arrival]
+
+# Keep the port buffers as they are from here on
+foreach cell $clock_port_cells { set_dont_touch [$cell getName] }
 
 # Clock the gates of late clk_core port registers from an earlier tap
 # Sign-off holds each register at a port within 5% of the period of its clock's mean arrival. A

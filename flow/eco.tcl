@@ -145,6 +145,31 @@ if {$rerouted} {
         }
     }
 
+    # Give the driver of each load over the slew limit on the extracted wires the next size up
+    # The incremental route's estimate can miss a wire that detailed routing led far: a BUFx2
+    # drove 30 fF over 53 um along the north edge into a BUFx16f, 8 ps over the limit once
+    # extracted, and the repair below, which times the estimate, left it in three rounds.
+    set load_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    set upsized 0
+    foreach line [split $limits "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
+        if {$inst eq "NULL"} { set inst [$block findInst $name] }
+        if {$inst eq "NULL"} { error "eco: no instance $name" }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {![$other isOutputSignal]} continue
+            set driver [$other getInst]
+            if {[$driver isDoNotTouch] || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
+            set next [lsearch -exact $load_sizes $size]
+            if {$next < 0 || $next + 1 >= [llength $load_sizes]} continue
+            $driver swapMaster [[ord::get_db] findMaster [lindex $load_sizes [expr {$next + 1}]]_ASAP7_75t_$vt]
+            incr upsized
+        }
+    }
+    puts "eco: $upsized drivers of loads over the slew limit made one size larger"
+
     # Give the gates whose enable misses the setup margin the fast threshold voltage
     # A gate checks its enable ahead of its flops' edge by its own delay and setup, and an ICGx4
     # of SLVT asks 36 to 46 ps of setup at SS against 60 to 68 ps of RVT. Timing repair leaves

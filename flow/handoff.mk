@@ -1,7 +1,7 @@
 # Hand-off views of the final layout
 
 .PHONY: picture pin-order vt-report congestion-compare repair-cells hold-without scan-diagnosis power-breakdown \
-    gating-plan pins-table
+    gating-plan pins-table clock-crossing
 
 # Name the build files by their full paths as prerequisites, which no rule makes, so that
 # these views follow a finished flow run but never start one. A missing file stops make.
@@ -133,3 +133,17 @@ scan-diagnosis: $(call handoff_inputs,$(SCAN_DB).odb $(SCAN_SPEF)) scripts/scan_
 	    $(PLACE_ROUTE) scripts/scan_diagnosis.tcl 2>&1 | tee $(SCAN_DIR)/scan_diagnosis.log \
 	    | grep -E "^(scan diagnosis:|Error|\[ERROR)"
 	@cat $(SCAN_DIR)/summary.txt
+
+# Worst paths between the two clocks at SS and FF, with the clocks in phase at the driving cells'
+# inputs as constrained and at the pins, one session each
+CROSSING_DIR = $(FLOW_DIR)/crossing
+CROSSING_SDC = constraints/ldl_func.sdc constraints/ldl_func_signoff.sdc
+clock-crossing: $(call handoff_inputs,$(HANDOFF_DEF) $(FINAL).spef) scripts/clock_crossing.tcl
+	@mkdir -p $(CROSSING_DIR)
+	@status=0; for delivery in constrained pins; do for corner in SS FF; do \
+	    log=$(CROSSING_DIR)/$${delivery}_$$corner.log; \
+	    CROSSING_CORNER=$$corner CROSSING_DELIVERY=$$delivery CROSSING_DEF=$(HANDOFF_DEF) \
+	        CROSSING_SPEF=$(FINAL).spef CROSSING_SDC="$(CROSSING_SDC)" \
+	        openroad -no_init -no_splash -exit scripts/clock_crossing.tcl > $$log 2>&1 || status=1; \
+	    grep -h "^clock crossing: $$delivery \|FAIL" $$log || status=1; \
+	done; done; exit $$status

@@ -132,6 +132,9 @@ set sram_tap_reach 30
 set sram_clock_gate ICGx5_ASAP7_75t_R
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set clock_balance_buffer BUFx4_ASAP7_75t_R
+# Each clock port enters through one buffer of this size, this far (um) inside its pin.
+set clock_port_buffer BUFx4_ASAP7_75t_R
+set clock_port_inset 0.5
 set clock_balance_step 15
 # Lateness (ps) over the mean clock arrival at SS past which a port register's gate takes an
 # earlier tap; sign-off allows 5% of the period (46.9 ps at 937 ps), and the routed tree read up to 12 ps later than this stage.
