@@ -39,11 +39,11 @@ set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_ctrl.st_rd_addr[4]$_DFFE_PP_/CLK (clk_core), u_csr.rdata[17]$_DFFE_PP_/CLK (clk_cfg)
-# FF: u_desc_pipe.desc_out_data[116]$_DFF_P_/CLK (clk_core), u_csr.rdata[0]$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_ctrl.ctx_c[1][7]$_DFFE_PP_/CLK (clk_core), u_csr.irq_reg$_DFF_P_/CLK (clk_cfg)
+# FF: u_egress.data_mem[0][190]$_DFFE_PP_/CLK (clk_core), u_csr.stopped_tags[207]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 363.8 early 310.9} clk_cfg {late 428.3 early 375.9}}
-    FF {clk_core {late 210.4 early 181.0} clk_cfg {late 228.5 early 201.0}}
+    SS {clk_core {late 443.3 early 383.1} clk_cfg {late 445.1 early 389.0}}
+    FF {clk_core {late 246.9 early 211.9} clk_cfg {late 241.9 early 212.6}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
