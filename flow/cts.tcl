@@ -147,11 +147,33 @@ require_legal_placement
 puts "cts: $split clock gates split, $copies copies beside their flops, $kept_beside gates moved beside theirs"
 puts "cts: $joined gate copies join the lane strip"
 
+# Open the lane strip while the trees are built
+# The strip is closed to cells outside its group, so the tree builder legalized every buffer that
+# its clusters put in the strip just outside it, on the strip's north and east edges, and the
+# branches to the lanes and the pivot ran back and forth across that edge: the pivot's latest
+# register came 128 ps after the mean at SS through two such detours. The strip's region and
+# group are taken off for the build and put back after it with their members, and the new
+# buffers that stand in the strip join it.
+set strip_members [$strip getInsts]
+set strip_type [[$block findRegion lane_strip] getRegionType]
+set strip_edges [list [$strip_box xMin] [$strip_box yMin] [$strip_box xMax] [$strip_box yMax]]
+odb::dbGroup_destroy $strip
+odb::dbRegion_destroy [$block findRegion lane_strip]
+
 # Build both trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_max_slew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set ::clock_tree_built 1
+
+# Close the strip again
+set region [odb::dbRegion_create $block lane_strip]
+$region setRegionType $strip_type
+odb::dbBox_create $region {*}$strip_edges
+set strip [odb::dbGroup_create $region lane_strip]
+foreach inst $strip_members { $strip addInst $inst }
+set strip_box [lindex [$region getBoundaries] 0]
+puts "cts: [llength $strip_members] cells back in the lane strip, [join_strip] tree buffers join it"
 
 # Enter each clock port through a buffer of one size at its pin
 # The outside driver's delay follows the load on the pin, and the two trees' roots loaded the

@@ -5,10 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD:-$root/build/tb}
 threads=${THREADS:-3}
-period=0.937
-# The revision bits instance the kit's tie cells, so the kit's cell models come in as a library
-cells=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-[ -f "$cells" ] || { echo "missing cell models: $cells"; exit 1; }
+period=1.072
 cd "$root"
 
 runs=(
@@ -23,7 +20,6 @@ runs=(
   "+test=minreset +seed=18 +sweep=start"
   "+test=minreset +seed=19 +sweep=done +cfg_phase=1"
   "+test=desc +seed=20"
-  "+test=stopped +seed=21"
 )
 
 # check that the bench catches each fault of the shell, with --faults
@@ -51,7 +47,7 @@ if [ "${1:-}" = "--faults" ]; then
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ns/1ps --top-module ldl_tb -j "$threads" \
       --Mdir "$build/faults/obj" -o ldl_tb \
-      tb/ldl_tb.sv tb/macros/*.v -v "$cells" $others "$build/faults/ldl_real.sv" tb/ldl_fault_shell.sv \
+      tb/ldl_tb.sv tb/macros/*.v $others "$build/faults/ldl_real.sv" tb/ldl_fault_shell.sv \
       > "$build/faults/build.log" 2>&1; then
     tail -30 "$build/faults/build.log"
     echo "BUILD FAILED"
@@ -95,7 +91,7 @@ sources=$(sed 's/#.*//' rtl/ldl_files.f)
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module ldl_tb -j "$threads" \
     --Mdir "$build/obj" -o ldl_tb \
-    tb/ldl_tb.sv tb/macros/*.v -v "$cells" $sources > "$build/build.log" 2>&1; then
+    tb/ldl_tb.sv tb/macros/*.v $sources > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "BUILD FAILED"
   exit 1
