@@ -46,11 +46,11 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
 # Arrival of each clock at the register nearest its mean, late and early, in ps
-# SS: u_ctrl.ctx_c[1][7]$_DFFE_PP_/CLK (clk_core), u_csr.irq_reg$_DFF_P_/CLK (clk_cfg)
-# FF: u_egress.data_mem[0][190]$_DFFE_PP_/CLK (clk_core), u_csr.stopped_tags[207]$_DFFE_PP_/CLK (clk_cfg)
+# SS: u_desc_pipe.desc_out_data[75]$_DFF_P_/CLK (clk_core), u_csr.stopped_tags[18]$_DFFE_PP_/CLK (clk_cfg)
+# FF: u_bank_if.xs[0][0][5]$_DFFE_PP_/CLK (clk_core), u_csr.job_cols[1]$_DFFE_PP_/CLK (clk_cfg)
 set clock_arrival {
-    SS {clk_core {late 443.3 early 383.1} clk_cfg {late 445.1 early 389.0}}
-    FF {clk_core {late 246.9 early 211.9} clk_cfg {late 241.9 early 212.6}}
+    SS {clk_core {late 394.3 early 335.1} clk_cfg {late 396.8 early 345.8}}
+    FF {clk_core {late 228.1 early 192.1} clk_cfg {late 215.6 early 188.3}}
 }
 if {![info exists ::handoff_corner] || ![dict exists $clock_arrival $::handoff_corner]} {
     error "set handoff_corner to one of [dict keys $clock_arrival] before reading these constraints"
