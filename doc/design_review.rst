@@ -90,7 +90,8 @@ Findings on the first plan
      - medium
      - ABORT clears a hung job and leaves the descriptor pipe alone; the
        sender holds valid low through a core reset and three cycles after;
-       the two descriptors in flight are lost, as the integration rules say.
+       the two descriptors in flight still come out, because
+       ``desc_out_valid`` falls two cycles after the reset does.
      - ``+test=desc`` R9: traffic through ABORT (no loss) and a core reset;
        latency exactly two cycles.
    * - R10
@@ -752,3 +753,77 @@ review of release 1.4's records.
      - Open.
      - runs/eco-1.5.rst gives the sign-off clock skew and the mean insertion
        of release 1.5 against 1.4.
+
+Findings on release 1.5.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G27
+     - After ABORT, an error or a core reset, the next job's search matched
+       every beat against 0x5354 and its tag, so a value beat of the stopped
+       job reading 0x53542A00_00000000 was taken as the start beat of the
+       job with tag 0x2A, which then stopped with STRUCT at column 0. The
+       model's stream reader did the same.
+     - high
+     - The ingress takes a start beat only at a packet boundary and keeps
+       its place in the stream through every stop; only both resets together
+       start it anew. The model follows the same rule (plan, Stopped
+       streams).
+     - ``+test=stopped`` parts 1 to 3 (ABORT, error stop, core reset), which
+       fail on the release 1.5.1 RTL; the model's boundary and look-alike
+       checks.
+   * - G28
+     - The CSRs kept only the last stopped tag. With two jobs stopped before
+       their streams were presented, a START with the first one's tag was
+       accepted, and the ingress took that job's waiting stream and sent its
+       factors under the new job.
+     - high
+     - Every tag stopped since the ingress last took a start beat is
+       refused with code 6, beside the last stopped tag; a configuration
+       reset clears both records.
+     - ``+test=stopped`` parts 4 to 7, which fail on the release 1.5.1 RTL
+       (4 to 6).
+   * - G29
+     - The sign-off driving cell on the clock ports delayed ``clk_core``,
+       whose pin carried 10.7 fF of wire to its root buffer, 40 ps more than
+       ``clk_cfg`` at SS, so sign-off timed the two clocks out of phase at
+       the pins, and the tree stage padded ``clk_cfg`` to the late
+       ``clk_core``. In phase at the pins, the paths from the CSRs into the
+       core lost 48.6 ps of setup at SS and those into the CSRs 16.8 ps of
+       hold at FF.
+     - high
+     - Each clock pin feeds one BUFx4 beside it, so both pins carry the same
+       load and a driver of one size delays both alike.
+     - ``make clock-crossing`` on the layouts of releases 1.5 and 1.6
+       (runs/clocks-1.6.rst); sign-off timing.
+   * - G30
+     - A BUFx2 inserted by an ECO round drove 30 fF over 53 um along the
+       north edge and its load saw 328 ps at SS, over the 320 ps limit, in
+       three ECO rounds, because each round repairs on the incremental
+       route's estimate.
+     - medium
+     - Each ECO round first gives the driver of every load over the slew
+       limit on the extracted wires the next size up.
+     - The last ECO stage's report (no pin over a limit) and sign-off's
+       limit checks.
+   * - G31
+     - With the strip closed to cells outside its group, the tree builder
+       legalized the buffers that its clusters put in the lane strip onto
+       the strip's edges. On the layout with the stopped-stream repair the
+       registers spread over 145 ps at SS, the pivot's latest register came
+       128 ps after the mean, and the descriptor input registers came 54.1 ps
+       ahead of sign-off's mean, over its 46.9 ps port skew.
+     - high
+     - The tree stage takes the strip's region and group off while the
+       builder runs and puts them back after it, with the new buffers that
+       stand in the strip as members.
+     - Sign-off clocks: port skew 37.2 ps at SS, 0 of 760 port registers
+       over.

@@ -16,12 +16,43 @@ and the block uses the metal layers up to M7.
 What the block does at its ports and registers is given in the interface
 notes, and its design in the block plan.
 
-Unless a figure names another run, it was measured on the layouts of
-releases 1.5 and 1.5.1 in their record run (runs/eco-1.5.rst), which the
-release run from a clean checkout of commit c1d25f7 rebuilt
-(runs/release-1.5.rst). The two layouts have the same cells, places and
-timing; they differ in six nets on M1 to M4. Measure again on the layout that you
-receive if it comes from another commit (see Clocks).
+Unless a figure names another run, it was measured on the layout of release
+1.6 in its record run from a clean checkout of commit 7893dd9
+(runs/release-1.6.rst). Measure again on the layout that you receive if it
+comes from another commit (see Clocks).
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is a new layout of the block with the function of release 1.5.1
+and three repairs (runs/release-1.6.rst, runs/clocks-1.6.rst). The outline,
+the pins, the layers and the abstract (views/ldl.lef) are those of release
+1.5. For your top and your software:
+
+- The ID register reads 0x4C444C03. ``irq`` is IRQ_EN and (DONE or ERROR or
+  START_ERR), as in release 1.5.1.
+- The ingress takes a start beat only at a packet boundary, and keeps its
+  place in the input stream through an error, ABORT or core reset (interface
+  notes, Integration rules). A value beat of a stopped job whose high word
+  reads 0x5354 and the next job's tag no longer passes for that job's start
+  beat.
+- START is refused with code 6 for the last stopped tag, as before, and for
+  every tag stopped since the ingress last took a start beat. Software that
+  stops several jobs before their streams are sent must give the next job a
+  tag that none of them used.
+- Each clock pin feeds one BUFx4 beside it, so both pins load their drivers
+  alike, and the tree stage builds both trees with the lane strip open to
+  their buffers. Drive both pins from drivers of one size in phase (see
+  Clocks). The clock arrivals, the Liberty models and the hand-off
+  constraints are new: sign-off's mean arrival of ``clk_core`` at SS is 371.1
+  ps (release 1.5: 401.7 ps) and of ``clk_cfg`` 377.6 ps (409.9 ps).
+- The spare clusters are placed again by the same rules, so a metal ECO
+  written for release 1.5 (eco/) does not apply to this layout.
+- Sign-off's timing at 937 ps: setup +25.1 ps at SS (release 1.5: +30.0
+  ps), hold +8.7 ps at FF (+7.8 ps), port skew 37.2 ps at SS. The block
+  draws 46.48 mW at the bench's workload (45.78 mW), and the static drop is
+  0.64% on VDD and 0.56% on VSS (0.64% and 0.63%). The layout has 62,085
+  cells (58,652), 2,032 hold buffers of them on port paths (1,048).
 
 Changes in release 1.5.1
 ------------------------
@@ -237,7 +268,7 @@ commit). Release 1.5's views/ldl.lef serves both.
 
 Set ``handoff_corner`` to SS or FF before you read a hand-off SDC. Its clock
 ports have no driving cell, because one there would enter every arc of the
-timing models. The kit has no layout for the SRAM macros, so the GDS holds
+timing models, so its clock arrivals count from the pins. The kit has no layout for the SRAM macros, so the GDS holds
 them as their LEF abstracts, and your merge and LVS must take them as black
 boxes too.
 
@@ -276,41 +307,55 @@ Derive ``clk_cfg`` (1.874 ns) from ``clk_core`` at your clock controller,
 outside the block, so that it rises with every other rising edge of
 ``clk_core``. The block times the two as one synchronous pair with no clock
 groups, and the paths between its CSRs and its core rely on that phase.
-Deliver both clock ports in phase.
 
-Each clock has its own tree inside the block, with 1,113 buffers and 1,386
-clock gates on ``clk_core`` and 27 buffers and 8 gates on ``clk_cfg``, the
-buffers behind the gates included. The SRAMs hang on the ``clk_core`` tree
-ahead of the registers, to give their read paths time and to spare hold
-buffers at their inputs. The ``clk_cfg`` tree is balanced to the insertion
-delay of ``clk_core`` by buffers at its root.
+Deliver both clock ports in phase at the pins, each from a driver of the same
+size. Each clock pin feeds one BUFx4_ASAP7_75t_R beside it, so both pins load
+their drivers alike (0.59 and 0.60 fF at SS, 0.67 fF at FF in the Liberty
+models), and drivers of one size whose inputs switch together put both pins in
+phase. The block was signed off with a BUFx2_ASAP7_75t_R on each clock pin,
+both driven in phase, which puts both pins 2.3 ps (SS) and 1.2 ps (FF) after
+the drivers' inputs. The paths between the two clocks keep their slacks
+within 1.4 ps when the clocks rise together at the pins instead
+(runs/clocks-1.6.rst).
 
-The table gives the insertion delays from the port on the release 1.5 layout,
-with the last ECO stage's extracted parasitics and the functional
-constraints. Minimum, mean and maximum come from the project's clock tree
-report and are late arrivals with the 5% late derate. The last column is
-sign-off's mean arrival, taken midway between early and late over the
-registers by the sign-off command's own procedure, in the record run of 1.5.
-The port budgets count from that figure.
+Each clock has its own tree inside the block, behind its port buffer, with
+964 buffers and 1,330 clock gates on ``clk_core`` and 31 buffers and 5 gates
+on ``clk_cfg``, the buffers behind the gates included. The SRAMs hang on the
+``clk_core`` tree ahead of the registers, to give their read paths time and
+to spare hold buffers at their inputs. The ``clk_cfg`` tree is balanced to
+the insertion delay of ``clk_core`` by buffers behind its port buffer.
 
-========  ======  ================  ========  =========  ========  ==============
-Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off mean
+The table gives the insertion delays on the release 1.6 layout, with the last
+ECO stage's extracted parasitics and the functional constraints, counted
+like sign-off's from the inputs of the drivers on the clock pins. Minimum,
+mean and maximum come from the project's clock tree report and are late
+arrivals with the 5% late derate. Sign-off's mean is taken midway between
+early and late over the registers by the sign-off command's own procedure,
+in the record run of 1.6. The hand-off constraints give the late and early
+arrival of the register nearest that mean, from the pins, and the port
+budgets count from those arrivals.
+
+========  ======  ================  ========  =========  ========  ========  ================
+Clock     Corner  Sinks             Min (ps)  Mean (ps)  Max (ps)  Sign-off  Hand-off late,
+                                                                   mean      early (ps)
                                                                    (ps)
-========  ======  ================  ========  =========  ========  ==============
-clk_core  SS      14,712 (7 SRAMs)  384.0     427.1      495.2     401.7
-clk_core  FF      14,712 (7 SRAMs)  208.7     233.2      268.5     220.5
-clk_cfg   SS      122               431.4     434.6      439.4     409.9
-clk_cfg   FF      122               227.7     231.7      238.6     219.3
-========  ======  ================  ========  =========  ========  ==============
+========  ======  ================  ========  =========  ========  ========  ================
+clk_core  SS      14,715 (7 SRAMs)  347.1     400.8      483.5     371.1     394.3, 335.1
+clk_core  FF      14,715 (7 SRAMs)  196.5     229.4      277.5     213.8     228.1, 192.1
+clk_cfg   SS      378               397.4     403.2      405.4     377.6     396.8, 345.8
+clk_cfg   FF      378               213.2     218.4      221.1     205.4     215.6, 188.3
+========  ======  ================  ========  =========  ========  ========  ================
 
-The earliest ``clk_core`` sinks are SRAMs, which are clocked ahead of the
-registers' mean by 17 to 43 ps at SS. Once routed, ``clk_cfg`` reaches its
-registers 7.5 ps later than ``clk_core`` at SS and 1.5 ps earlier at FF in
-the report's means, and 8.2 ps later and 1.2 ps earlier in sign-off's.
+The two clocks agree at the registers within 6.5 ps at SS and 8.4 ps at FF in
+sign-off's means, and within 2.5 and 12.5 ps in the late arrivals of the
+hand-off constraints. The earliest ``clk_core`` sinks are SRAMs, which are
+clocked ahead of the registers' mean by 13 to 54 ps at SS.
 
 Balance your tree so that the registers that exchange data with the block are
-clocked at the sign-off mean of their own clock, at SS and at FF. To measure
-the insertion delays again on another layout, run the report once a corner::
+clocked at the hand-off arrival of their own clock, at SS and at FF: the late
+figure for setup and the early one for hold, as the hand-off constraints
+apply them. To measure the insertion delays again on another layout, run the
+report once a corner::
 
     CLOCK_CORNER=SS CLOCK_SDC=constraints/ldl_func.sdc CLOCK_DEF=build/ldl/final.def \
         CLOCK_SPEF=build/flow/23_eco.spef PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
@@ -430,9 +475,10 @@ Ports                                      Clock     Input (ps)  Output (ps)
 =========================================  ========  ==========  ===========
 
 The table holds in the functional mode. In the shift mode each port has
-2,000 ps of the 10 ns period. Each input was timed as driven by a
-BUFx2_ASAP7_75t_R and each output with a load of 5 fF, so drive the inputs at
-least that strongly and load no output with more.
+2,000 ps of the 10 ns period. Each signal input was timed as driven by a
+BUFx2_ASAP7_75t_R and each output with a load of 5 fF, so drive the signal
+inputs at least that strongly and load no output with more. Drive the two
+clock pins as Clocks says.
 
 Scan
 ----
@@ -455,20 +501,20 @@ every clock gate through a buffer tree of its own. Hold it low in operation,
 as sign-off does when it times the functional mode.
 
 The chains run through the flops' inverted outputs, so a chain inverts when
-an odd number of inversions lies between its ends. On the layout of commit
-23493be (release 1.4) the chains were, as in release 1.3:
+an odd number of inversions lies between its ends. On the layout of release
+1.6 (commit 7893dd9) the chains were:
 
 =====  ========  =====  =========
 Chain  Clock     Flops  Inverting
 =====  ========  =====  =========
 0      clk_core  2,100  no
-1      clk_core  2,100  no
+1      clk_core  2,101  yes
 2      clk_core  2,101  yes
-3      clk_core  2,100  no
+3      clk_core  2,101  yes
 4      clk_core  2,101  yes
-5      clk_core  2,100  no
+5      clk_core  2,101  yes
 6      clk_core  2,101  yes
-7      clk_cfg   120    no
+7      clk_cfg   376    no
 =====  ========  =====  =========
 
 The order and the inversions change with each layout, so take them from the
@@ -478,9 +524,8 @@ complement) through all eight at once at the shift period and compares each
 bit at ``scan_out`` one chain length later, allowing for the chain's
 inversion. It runs without cell delays, so it checks the chains' order and
 connections, and the shift mode's constraints check their timing at sign-off.
-On the netlist of the layout of commit 23493be all eight chains
-passed with none of their 64 bits wrong, and the own checks of the 1.0 to
-1.4 runs passed it on their final netlists.
+On the final netlist of release 1.6 all eight chains passed with none of
+their 64 bits wrong (own check scan_shift of its record run).
 
 Power
 -----
@@ -502,68 +547,65 @@ the block's V6 arrays needed a cut pitch of 0.08 um, so set a cut pitch for
 your V7 arrays as well. The platform gives M8 and M9 no resistance, so set it
 before you run the router's drop analysis at the top.
 
-The record run of release 1.5 gave the sign-off drops below at 0.7 V, and
-``make ir-cts`` in the CI run of commit a131582 the router's estimate once
-the clock tree stands (Static drop of the power grid). The sign-off ir check holds each M7
-strap at the supply over its whole length.
+The record run of 1.6 gave the sign-off drops below at 0.7 V, and ``make
+ir-cts`` in the CI run of commit 7893dd9 the router's estimate once the clock
+tree stands (Static drop of the power grid). The sign-off ir check holds each
+M7 strap at the supply over its whole length.
 
 ========================  ================  ================  ==========================
 Analysis                  VDD               VSS               Worst place
 ========================  ================  ================  ==========================
-Router's estimate at the  0.68%             1.08%             clkbuf_0_u_bank_if__00104_
-clock tree                                                    (172.6, 75.9) um; u_stage0
+Router's estimate at the  0.62%             1.08%             clkbuf_leaf_34_clk_core
+clock tree                                                    (212.2, 13.2) um; u_stage0
                                                               for VSS
-Sign-off ir check         0.64% (4.50 mV)   0.63% (4.39 mV)   load_slew36171 (148.1,
-                                                              57.5) um; clkbuf_1_0_0
-                                                              (133.4, 60.5) um for VSS
+Sign-off ir check         0.64% (4.48 mV)   0.56% (3.93 mV)   clkbuf_1_0_0_clk_core
+                                                              (133.7, 64.5) um;
+                                                              clkbuf_leaf_17_clk_core
+                                                              (143.3, 70.7) um for VSS
 ========================  ================  ================  ==========================
 
 The SRAM models carry no power, so both figures take the macros at the
 specification's powers (4.0 mW a factor bank, 2.5 mW a staging SRAM and 1.5 mW
-for the index SRAM, 22.5 mW in all) and are estimates. The block drew 45.8 mW
-at the bench's workload at 1,066.5 MHz in the record run of release 1.5
-(release 1.4: 45.9 mW; release 1.3: 43.4 mW at 933 MHz; release 1.2: 73.2
-mW). The spare cells draw leakage only, under 0.001 mW.
+for the index SRAM, 22.5 mW in all) and are estimates. The block drew 46.5 mW
+at the bench's workload at 1,066.5 MHz in the record run of 1.6 (release
+1.5: 45.8 mW; release 1.3: 43.4 mW at 933 MHz; release 1.2: 73.2 mW). The
+spare cells draw leakage only, under 0.001 mW.
 
 The limit is 3% a rail (21 mV) at the cells, and the two levels divide it
 between them. The block's figure counts from its M7 straps, so the drop of your grid
 from the bumps to those straps, and along M7 between your M8 straps, comes on
 top of it. With the sign-off figures above, your grid has 2.36% (16.5 mV) left
-on VDD and 2.37% (16.6 mV) on VSS at the block. The rails end at each macro's
+on VDD and 2.44% (17.1 mV) on VSS at the block. The rails end at each macro's
 side edges and are fed from one side only there, so the top's own drop near
 the macros counts most.
 
 Known misses and estimates
 --------------------------
 
-The whole sign-off runs of releases 1.5 and 1.5.1 passed at 937 ps, and every
-one of the project's own checks with them (runs/release-1.5.rst,
-runs/release-1.5.1.rst). Three figures stand close
-to their limits:
+The whole sign-off run of release 1.6 passed at 937 ps, and every one of the
+project's own checks with it (runs/release-1.6.rst). Three figures stand
+close to their limits:
 
 - ``s_axis_tvalid``'s pin stands 29 nm west of u_stage1's obstruction, so its
   wire must run 42 um down the macro's edge on M3 before any via fits. Its
   first cell stands where the macro ends, the next M3 track beside the run is
-  kept free of other nets, and the port carries 3.89 fF at sign-off's
+  kept free of other nets, and the port carries 3.80 fF on the flow's
   extraction (limit 5 fF). A move of that pin 0.2 um west, if your floorplan
   ever allows one, would free it.
-- The block's hold slack is +7.8 ps at FF, from bank 0's read register into
-  the bank interface.
-  That covers the 4 to 6 ps by which a top's flat timing reads hold inside a
-  block worse than the block alone with little to spare, so time the block
-  flat at the top where you can.
-- The block's worst setup is +30.0 ps at SS, from the core reset
-  synchronizer into a clock gate of the index unit. The stream ports keep the
-  specification's 540 ps outside the block; keep the stream source's
-  clock-to-output and wire within that budget at 937 ps.
+- The block's hold slack is +8.7 ps at FF, from the control's write data
+  into the index SRAM. That covers the 4 to 6 ps by which a top's flat timing
+  reads hold inside a block worse than the block alone with little to spare,
+  so time the block flat at the top where you can.
+- The block's worst setup is +25.1 ps at SS, from ``s_axis_tdata`` into the
+  ingress state register. The stream ports keep the specification's 540 ps
+  outside the block; keep the stream source's clock-to-output and wire within
+  that budget at 937 ps.
 
-Every clock pin of a register, a clock gate or a macro sees at most 46.4 ps at
-TT on the flow's extraction (design review G15, closed in 1.4), and sign-off
-reads the registers' at most 37.2 ps.
+Every clock pin of a register, a clock gate or a macro sees at most 53.7 ps at
+TT on the flow's extraction (limit 60 ps), and sign-off reads the registers'
+at most 28.8 ps.
 
 The SRAM macros have typical timing views only, derated by 10% at each
-corner, so the slack of a path into or out of an SRAM is an estimate. In
-sign-off's timing the release 1.5 layout met setup by 30.0 ps at SS and hold
-by 7.8 ps at FF at 937 ps. The drop
+corner, so the slack of a path into or out of an SRAM is an estimate. The drop
 figures and the block's power rest on the specification's macro powers and are
 estimates too.

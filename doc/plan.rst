@@ -523,17 +523,24 @@ powers, since the SRAM models carry no power, and are estimates.
 Clock tree
 ----------
 
-``clk_core`` enters at the south edge's centre and is built as one tree with
-a BUFx24 root, buffers from BUFx4 to BUFx16f, a skew target of 80 ps and a
+Both clock pins stand near the south edge's centre, and each feeds one BUFx4
+placed beside it. The two pins then carry the same small load, so a driver of
+one size outside delays both clocks alike and clocks delivered in phase at the
+pins stay in phase. Behind its port buffer, ``clk_core`` is built as one tree
+with a BUFx24 root, buffers from BUFx4 to BUFx16f, a skew target of 80 ps and a
 slew target of 50 ps. The tree builder takes each clock gate as a sink with
 the delay of the branch behind it, so a gate is clocked ahead of its flops by
 that delay and its own. Before the tree is built, each gate whose flops span
 more than a leaf cluster (30 um) is split into copies beside its flops, on the
 same enable, test pin and clock, so that few gates need a branch behind them
 and their enables keep most of the cycle (Clock gating).
-The tree builder legalizes its own buffers, and the lane strip is closed to
-cells outside its group, so it put the buffers behind the lane gates past the
-bank wall, up to 78 um from their flops. Once the tree stands, each buffer
+The lane strip is closed to cells outside its group, so its region and group
+come off while the tree builder runs and go back after it with their members,
+and every tree buffer that then stands in the strip joins it. Left closed,
+the builder legalized each buffer that its clusters put in the strip onto the
+strip's north or east edge, and the branches to the lanes and the pivot ran
+back and forth across that edge. The buffers behind the lane gates also went
+past the bank wall, up to 78 um from their flops. Once the tree stands, each buffer
 below a gate moves to the centre of its loads, from the leaves up, and every
 cell that the tree stage adds inside the strip joins the strip's group, gate
 copies among them. From release 1.4 the main tree's buffers of which three
@@ -544,9 +551,9 @@ far group, and each SRAM gate fed from a tap more than 30 um away gets a
 buffer beside it. Every clock pin of a register, a gate or a macro is then
 held to 60 ps at TT, like the registers' (design review, G15; own check
 clock_tree).
-``clk_cfg`` is built alone and then padded at its root until its mean
-insertion delay matches that of ``clk_core``, since both clocks rise together
-at the pins.
+``clk_cfg`` is built alone and then padded behind its port buffer until its
+mean insertion delay matches that of ``clk_core``, since both clocks rise
+together at the pins.
 
 The SRAMs are clocked ahead of the registers, so that their inputs need no
 hold buffers and their read data has more of the cycle. The tree stage takes
@@ -936,7 +943,23 @@ Commit   Files                           Change and reason
                                          equal to release 1.4's RTL.
 =======  ==============================  ============================================
 
-The freeze is declared again on rtl/ tree fcf3fd23 (``git rev-parse
-HEAD:rtl``). Release 1.5.1 changes no file of rtl/: its change of function is
-a patch in eco/ that make applies to a copy. A later RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.5.1 changed no file of rtl/: its change of function was a patch in
+eco/ that make applied to a copy. Release 1.6 lifted the freeze for that
+function and for two repairs, each called for by a failing test:
+
+=======  ==============================  ============================================
+Commit   Files                           Change and reason
+=======  ==============================  ============================================
+0fe9d76  ldl_csr.sv                      Release 1.5.1's interrupt term (``irq``
+                                         follows START_ERR) in the RTL, and the ID's
+                                         revision byte 0x03.
+0d45fdb  ldl_ingress.sv, ldl_csr.sv,     The ingress takes a start beat only at a
+         ldl.sv                          packet boundary and keeps its place through
+                                         every stop; the CSRs refuse every tag
+                                         stopped since the ingress last took a start
+                                         beat (design review G27, G28).
+=======  ==============================  ============================================
+
+The freeze is declared again on rtl/ tree b1b699fe (``git rev-parse
+HEAD:rtl``). A later RTL change needs a reason from a report, a review or a
+failing test.

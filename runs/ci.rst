@@ -4,11 +4,21 @@ Continuous integration path
 ``make ci`` runs the model tests, the bench under sign-off (with coverage and
 mutants), the layout through the scan stitch, the equivalence of the
 stitched netlist with the RTL, the early sign-off run on the stitched DEF,
-the drop estimate once the clock tree stands, the Vt mix and floorplan
-checks and the ECO's patched bench, in that order, and stops at the first
-failure.
+the drop estimate once the clock tree stands, and the Vt mix and floorplan
+checks, in that order, and stops at the first failure.
 
-It was last measured on commit 4f20154 (the records of releases 1.5 and
+It was last measured on commit 7893dd9 (the layout and views of release
+1.6), through ``bash .ci/run`` in a fresh clone with an empty build folder, an
+empty ``HOME`` and no other environment than ``PATH``, beside the release
+run's sign-off of four threads: the whole run took 15 min 23 s and passed,
+with the model tests, the bench 16 of 16 with coverage and mutants (mutants
+570 s), the stitched netlist equal to the RTL, the early run's 5 checks
+passing, the drop estimate at the tree at 0.62% on VDD and 1.08% on VSS, and
+the floorplan check's 3 planted faults caught. Its build folder took 1.3 GB.
+From this release ``make ci`` no longer runs the bench of release 1.5.1's
+metal ECO, which the 1.6 layout does not need.
+
+Before that it was measured on commit 4f20154 (the records of releases 1.5 and
 1.5.1), through ``bash .ci/run`` in a fresh clone with an empty build folder,
 an empty ``HOME`` and no other environment than ``PATH``, on an otherwise idle
 machine: the whole run took 12 min 21 s and passed, with the bench 15 of 15

@@ -79,3 +79,7 @@ record-1.5,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,signoff run -
 record-1.5.1,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,signoff run --record of ldl_eco on make eco-final of a131582: SIGNOFF PASS 31 passed; frozen base layers; 0 cells added moved removed resized; 6 nets rerouted
 release-1.5,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,make signoff with --release from a clean checkout of c1d25f7: SIGNOFF PASS ldl 30 passed; own checks all pass; final DEF equal to record-1.5; 70 min for both configurations
 release-1.5.1,fcf3fd235624,2,sign-off,30.02,0.00,7.82,0,0,10476,58652,the same run: SIGNOFF PASS ldl_eco 32 passed (frozen, goals, faults); ECO own checks all pass; final DEF equal to record-1.5.1
+base-1.5,fcf3fd235624,2,last ECO round,26.8,0.00,10.2,,0,,58652,make final of 0c0424d in an empty build folder; final DEF equal to record-1.5; clocks timed in phase at the pins (runs/clocks-1.6.rst)
+trial-1.6,b1b699fe5adc,2,sign-off,34.08,0.00,8.50,0,0,10790,61163,make signoff --record of 5b8d386 in the working checkout: SIGNOFF FAIL (lock: tb/run_bench.sh edited; clocks: port skew 54.1 ps at SS against 46.9 ps); own check clock_gating missed three ungated groups without rows
+clocks-1.6,b1b699fe5adc,2,sign-off clocks,,,,,,,62085,signoff run --only clocks on make final of 28a3476 (lane strip opened for the tree build): port skew 37.2 ps at SS; 0 of 760 port registers over
+record-1.6,b1b699fe5adc,2,sign-off,25.12,0.00,8.66,0,0,10836,62085,make signoff --record from a clean checkout of 7893dd9: SIGNOFF PASS 29 passed; own checks all pass; 46.48 mW; drop 0.64% / 0.56%; clock skew 115.8 ps; 68 min
