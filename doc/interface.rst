@@ -292,8 +292,9 @@ Integration rules
   streams still wait, give the next job a tag that none of them used. After
   both resets the ingress takes the next beat as standing at a boundary, so
   restart the stream source with the block.
-- Both clocks must rise together, ``clk_cfg`` on every other ``clk_core``
-  edge.
+- Both clocks must rise together at the pins, ``clk_cfg`` on every other
+  ``clk_core`` edge. Each clock pin is the input of one BUFx4, so drive both
+  from drivers of one size that switch together.
 - Hold each reset low for at least its minimum length: 4 ``clk_core``
   cycles for ``rst_core_n`` and 4 ``clk_cfg`` cycles for ``rst_cfg_n``.
 - In shift mode hold both resets high.

@@ -1,4 +1,6 @@
 # Metal ECO sources and bench
+# These rules build release 1.5.1 on release 1.5's layout and run at commit 4f20154, whose
+# Makefile includes this file; the patches no longer apply to the RTL of release 1.6.
 
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src

@@ -1,4 +1,6 @@
 # Metal-only ECO
+# This stage makes release 1.5.1 on release 1.5's routed layout and runs at commit 4f20154
+# (eco/eco.mk); the layout of release 1.6 needs no metal ECO.
 
 set corners {slow fast}
 set ::clock_tree_built 1

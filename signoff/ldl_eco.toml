@@ -1,4 +1,6 @@
 # Metal ECO, release 1.5.1
+# It signs off the ECO on release 1.5's layout and runs at commit 4f20154, where the patched
+# sources, the ECO's views and the make rules that build them stand; release 1.6 does not use it.
 
 # ECO settings
 include = "signoff/ldl.limits.toml"
