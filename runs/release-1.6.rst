@@ -47,7 +47,22 @@ Runs
     SIGNOFF PASS ldl: 29 passed; not applicable: frozen, antenna, levels, faults, record
     own: missed: none; not in signoff/pending: none
 
-@@release_run@@
+``release-1.6``
+    ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+    9611410, which holds the recorded runs/signoff.csv, with an empty build
+    folder of its own, an empty ``HOME`` and no flow run in that clone before
+    it. It rebuilt the same final DEF (``71fb2847d65e8e124ff3``), ran the
+    whole sign-off run with the release bars and the own checks in 72 min 31
+    s, and changed no file of the clone.
+
+::
+
+    SIGNOFF PASS ldl: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    own: missed: none; not in signoff/pending: none
+
+Every figure of its report equals the record run's, the RTL simulation's
+run time aside.
 
 Figures
 -------

@@ -83,3 +83,4 @@ base-1.5,fcf3fd235624,2,last ECO round,26.8,0.00,10.2,,0,,58652,make final of 0c
 trial-1.6,b1b699fe5adc,2,sign-off,34.08,0.00,8.50,0,0,10790,61163,make signoff --record of 5b8d386 in the working checkout: SIGNOFF FAIL (lock: tb/run_bench.sh edited; clocks: port skew 54.1 ps at SS against 46.9 ps); own check clock_gating missed three ungated groups without rows
 clocks-1.6,b1b699fe5adc,2,sign-off clocks,,,,,,,62085,signoff run --only clocks on make final of 28a3476 (lane strip opened for the tree build): port skew 37.2 ps at SS; 0 of 760 port registers over
 record-1.6,b1b699fe5adc,2,sign-off,25.12,0.00,8.66,0,0,10836,62085,make signoff --record from a clean checkout of 7893dd9: SIGNOFF PASS 29 passed; own checks all pass; 46.48 mW; drop 0.64% / 0.56%; clock skew 115.8 ps; 68 min
+release-1.6,b1b699fe5adc,2,sign-off,25.12,0.00,8.66,0,0,10836,62085,make signoff --release from a clean checkout of 9611410: SIGNOFF PASS 30 passed (record 18 of 18); own checks all pass; final DEF equal to record-1.6; 73 min

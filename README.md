@@ -87,7 +87,7 @@ that overflows 4,233 gcells by 4,818 tracks (2,815 and 3,136).
 | 1.4 | 4ee5241 | the 1,066.5 MHz speed grade: closed at 937 ps (also meets 1,072 ps), same RTL, function, outline, pins and abstract; setup +26.9 ps, hold +8.7 ps, 45.88 mW (runs/speed-1.4.rst, runs/release-1.4.rst) |
 | 1.5 | c1d25f7 | spare cells (49 clusters, 882 cells) and revision cells in the base layers, ID still 0x4C444C01; layout closed again at 937 ps; setup +30.0 ps, hold +7.8 ps, 45.78 mW (runs/eco-1.5.rst, runs/release-1.5.rst) |
 | 1.5.1 | c1d25f7 | a metal-only ECO on release 1.5 (eco/): `irq` follows START_ERR and the ID reads 0x4C444C02; one spare used, masks M1 to M4 and V1 to V3 changed (runs/eco-1.5.rst, runs/release-1.5.1.rst) |
-| 1.6 | 7893dd9 | a new layout with 1.5.1's function in the RTL: start beats taken only at packet boundaries, every tag stopped since the last start beat refused, one BUFx4 at each clock pin, the lane strip opened while the clock trees are built; ID 0x4C444C03; same outline, pins and abstract; setup +25.1 ps, hold +8.7 ps, 46.48 mW (runs/release-1.6.rst, runs/clocks-1.6.rst) |
+| 1.6 | 9611410 | a new layout with 1.5.1's function in the RTL: start beats taken only at packet boundaries, every tag stopped since the last start beat refused, one BUFx4 at each clock pin, the lane strip opened while the clock trees are built; ID 0x4C444C03; same outline, pins and abstract; setup +25.1 ps, hold +8.7 ps, 46.48 mW (runs/release-1.6.rst, runs/clocks-1.6.rst) |
 
 Releases 1.0 to 1.5.1 stay buildable from their commits. The metal-only ECO
 of release 1.5.1 (eco/: its patches, the ECO file eco/ldl_1.5.1.eco and
@@ -104,8 +104,12 @@ ended in SIGNOFF PASS for `ldl` (29 passed), with every own check passing,
 and signoff/pending is empty (runs/release-1.6.rst). It took 68 min 20 s,
 wrote runs/signoff.csv, left the committed views unchanged, and its final DEF
 equals that of the working build (SHA-256 begins 71fb2847d65e8e124ff3).
-@@release_run@@ The CI path (`bash .ci/run`, which runs `make ci`) passed in
-15 min 23 s in a fresh clone of commit 7893dd9 beside that sign-off run
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 9611410 (the record committed), ended in SIGNOFF PASS for
+`ldl` (30 passed, the record check among them) with every own check passing
+in 72 min 31 s, rebuilt the same final DEF and changed no file of the clone.
+The CI path (`bash .ci/run`, which runs `make ci`) passed in
+15 min 23 s in a fresh clone of commit 7893dd9 beside the record run
 (runs/ci.rst).
 
 Open, none of them a failed sign-off check:
