@@ -7,8 +7,14 @@ stitched netlist with the RTL, the early sign-off run on the stitched DEF,
 the drop estimate once the clock tree stands, and the Vt mix and floorplan
 checks, in that order, and stops at the first failure.
 
-It was last measured on commit 7893dd9 (the layout and views of release
-1.6), through ``bash .ci/run`` in a fresh clone with an empty build folder, an
+It was last measured on commit 6e16017 (the records of release 1.6), through
+``bash .ci/run`` in a fresh clone with an empty build folder, an empty
+``HOME`` and no other environment than ``PATH``, with no other run on the
+machine: the whole run took 17 min 25 s and passed, the mutants 667 s of it,
+and its build folder took 1.3 GB.
+
+Before that it was measured on commit 7893dd9 (the layout and views of
+release 1.6), through ``bash .ci/run`` in a fresh clone with an empty build folder, an
 empty ``HOME`` and no other environment than ``PATH``, beside the release
 run's sign-off of four threads: the whole run took 15 min 23 s and passed,
 with the model tests, the bench 16 of 16 with coverage and mutants (mutants

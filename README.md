@@ -109,8 +109,8 @@ checkout of commit 9611410 (the record committed), ended in SIGNOFF PASS for
 `ldl` (30 passed, the record check among them) with every own check passing
 in 72 min 31 s, rebuilt the same final DEF and changed no file of the clone.
 The CI path (`bash .ci/run`, which runs `make ci`) passed in
-15 min 23 s in a fresh clone of commit 7893dd9 beside the record run
-(runs/ci.rst).
+17 min 25 s in a fresh clone of commit 6e16017 with an empty build folder and
+`HOME` (runs/ci.rst).
 
 Open, none of them a failed sign-off check:
 - The clock tree spreads its sinks over 136 ps at SS in the project's report
