@@ -396,11 +396,11 @@ least its minimum length.
        SLVERR, and a running job is marked stopped with its tag. The ingress
        keeps its place in the input stream.
      - Read STATUS until CORE_RESET is 0, then write the job registers and
-       START. If a job was running, START with its tag is refused (code 6)
-       until another job stops, so give the next job a new tag. Its search
-       drops the stopped job's remaining beats. The first egress beat is a
-       status beat with code 0xFF, tag 0 and column 0xFF, and
-       ``s_axis_tready`` stays low until START is accepted.
+       START. If a job was running, START with its tag is refused with code
+       6 as the interface notes' Integration rules give, so give the next job
+       a new tag. Its search drops the stopped job's remaining beats. The
+       first egress beat is a status beat with code 0xFF, tag 0 and column
+       0xFF, and ``s_axis_tready`` stays low until START is accepted.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
      - The CSRs, ``irq`` and the AXI4-Lite handshakes are reset, and the

@@ -893,8 +893,8 @@ Each bit of the ID's low byte, the metal revision, comes from a TIEHIx1 and
 a TIELOx1 (rtl/ldl_rev_bit.sv) that stand side by side in one row beside the
 read logic of that bit. The bit's net is on one tie and the other tie's
 output is open, so that a bit is flipped by moving the net to the other tie
-in M1 and M2. The byte is 0x01 up to release 1.5 and 0x02 from release
-1.5.1.
+in M1 and M2. The byte is 0x01 up to release 1.5, 0x02 in 1.5.1 and 0x03
+from release 1.6.
 
 Lane count
 ----------
